@@ -1,0 +1,2 @@
+include = "signoff/felloe_eq.limits.toml"
+design = "design.json"
