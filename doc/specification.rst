@@ -88,6 +88,22 @@ The corrected state of a cell is the inverse Gray code of its page bits: with
 ``s ^ (s >> 1) == g``. Decisions use the same state numbering, from 0 (the
 lowest threshold voltage) to 7.
 
+Transfers
+~~~~~~~~~
+
+Every valid/ready interface transfers a beat at a rising edge of its clock at
+which both valid and ready are high. Once a source raises valid it holds the
+beat unchanged until the transfer, and the block does the same on
+``dec_*``. Payload signals are read only at a transfer. Framing errors (a
+section's first beat without ``bp_first``, ``cd_first`` inside a corrected
+section, ``cd_drop`` without ``cd_first``) have undefined outcomes. Tags are
+compared on ``cd_first`` beats only. A tag is unique among the sections in
+the block, so the decoder must return or drop every section before 252 newer
+sections have been output, or a stale tag can match a new section.
+
+Registers read 0 in every bit that :doc:`interface` does not define, and
+writes to those bits have no effect.
+
 Contexts
 --------
 
@@ -322,8 +338,8 @@ and the corrected section is discarded as stale. A ``cd_first`` beat accepted
 two or more cycles earlier claims its slot, and ``bp_ready`` is computed with
 that claim counted.
 
-Corrected data
-~~~~~~~~~~~~~~
+Corrected sections
+~~~~~~~~~~~~~~~~~~
 
 A ``cd_first`` beat whose tag matches a slot in the wait state claims that
 slot in the same cycle. A claimed slot cannot be given up. Corrected data
@@ -410,6 +426,16 @@ accepted before that edge is lost with the rest of the domain's state.
      - ``CTRL`` (returns to 0), ``CTX_BLOCK``, an APB transfer in progress
      - everything in the core domain, which keeps streaming with the mode it has
        until the new ``CTRL`` value arrives
+
+A reset must be held for at least four cycles of its clock. Every write
+to a context is made to the four context macros in one cycle, so a core reset
+either lets a whole write land or none of it. ``pt_out_valid`` and the valid
+bits of both pass-through stages are cleared by the core reset.
+A ``CTRL`` value takes effect in the core when it arrives. A slot decision
+made before that stands. Back-to-back ``CTRL`` writes each complete on APB at
+once, and the newest value is sent as soon as the previous handshake has
+ended. A core access that the core has already taken when ``presetn``
+asserts is carried out, and its answer is dropped.
 
 When either reset ends, the APB domain sends ``CTRL`` to the core again. After
 a core reset, ``bp_ready`` and ``cd_ready`` stay low until that value has

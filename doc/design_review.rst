@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan of Felloe-EQ was reviewed against the requirements before design
+work started, by working concrete cases through it. Every finding in rows R1
+to R11 was fixed in the plan, and the fixes are part of :doc:`specification`.
+Rows C1 to C4 are cases found later by reading the plan, and were fixed in the
+same way.
+
+The last column is the planned coverage and reports no results. A run named
+there is a testbench run, which you start with ``+test=NAME``, and an
+assertion is one of the RTL assertions in ``eq_slot_ctrl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two sections of one block run back to back. Whether the first
+       section's write-back lands before or after the second section's update
+       pass depends on the decoder's gap, so the second pass can recompute its
+       values with a context other than the one it was sliced with. Which
+       version a later section sees also depends on that gap, so a model
+       cannot follow it from the ports.
+     - serious
+     - Each slot keeps the context read when its first bit-plane beat is
+       accepted, and the equalizer and the update pass both use it. The read
+       waits for a pending write-back of the same block whose corrected data
+       is complete.
+     - ``versions``, ``workload``
+   * - R2
+     - A slot is busy for about 780 + D cycles (D is the decoder
+       turnaround) and a new section needs one every 256 cycles, so four slots
+       hold the full rate only while D is under about 240 cycles. At D = 500
+       the rate falls to 1024 / 1280 = 0.80.
+     - serious
+     - No hardware fix, because the memories are fixed. The specification
+       states the bound. By default the oldest waiting slot gives up its
+       update and ``DROPPED`` counts it. ``CTRL.LOSSLESS`` makes the input
+       wait instead.
+     - ``slow_default``, ``slow_lossless``, ``workload``
+   * - R3
+     - After ``rst_n`` pulses alone with two sections inside the decoder, the
+       decoder returns an old section's page bits, which are paired with a new
+       section's raw codes. Every later update lands one or two sections off.
+     - serious
+     - ``dec_tag`` leaves with each section and returns as ``cd_tag``.
+       Corrected data that matches no waiting section is discarded and
+       counted in ``STALE``. The decoder is reset with ``rst_n``.
+     - ``tags``, ``reset_core``
+   * - R4
+     - ``rst_n`` falls 300 ps after an edge. The registered ``bp_ready``
+       stays high at the next edge, the source counts its beat as delivered,
+       and the ingress registers reset on that edge. ``cd_ready``,
+       ``dec_valid`` and ``apb_ready`` have the same fault.
+     - serious
+     - Each handshake output is ANDed with a local copy of its domain's
+       synchronous reset.
+     - ``reset_core``, ``reset_apb``
+   * - R5
+     - An APB write to a context word is a read-modify-write of a 128-bit
+       macro word. If it reads between the read and the write of an update
+       write-back of the same block, it restores the old word and about
+       twelve coefficients lose their update.
+     - serious
+     - The arbiter grants whole read-modify-writes, and no other access to
+       the block starts between the read and the write.
+     - ``apb_race``, assertion of one access per macro per cycle
+   * - R6
+     - Slicing cell k+1 for all eight states of cell k also needs the k-2
+       term, so the speculative stage is as deep as the direct loop. At
+       L = 24 it needs 1,344 comparators instead of 168, about 30,000 more
+       cells, and saves no time.
+     - serious
+     - d(k) selects the seven offset thresholds and cell k+1 is sliced in the
+       same cycle, with the k-2 term added one stage earlier. ``LANES`` is
+       set from a cell count of the final lane.
+     - ``extremes``, ``workload``, first synthesis cell count in
+       :doc:`floorplan`, setup timing at sign-off
+   * - R7
+     - Section N's cell 255 and section N+1's cell 0 are three cycles apart,
+       and a lane holds its context over four or more stages. With one table
+       the last cells of N are sliced with the thresholds of N+1, or N+1
+       waits about four cycles (rate 0.985).
+     - minor
+     - Current and next tables, selected at every stage by a section-parity
+       bit that travels with the cell.
+     - ``workload`` (back-to-back sections of different blocks, rate at least
+       0.99), ``boundaries``
+   * - R8
+     - During reset every data valid and ``scan_en`` are 0, so the clock
+       gates stay closed and the registers behind them keep unknown power-up
+       values.
+     - minor
+     - Reset opens every clock gate, as ``scan_en`` does.
+     - ``reset_core``, ``reset_apb``, four-state reset simulation
+   * - R9
+     - A credit is spent at the raw read and returns about 13 cycles later.
+       A 10-entry egress FIFO then limits the rate to 10 / 13 = 0.77 with
+       ``dec_ready`` held high.
+     - minor
+     - The egress FIFO covers the whole credit loop (16 entries), derived
+       from the final pipeline.
+     - ``workload``, ``backpressure``, assertion of the first beat within 12
+       cycles of the first raw read
+   * - R10
+     - Cells 254 and 255 need the first two codes of the lane to their right,
+       which were read about 254 cycles earlier, and back-to-back sections
+       overwrite a single holding register one cycle early. Lane 0's cell 0
+       has no left neighbor, yet every offset threshold set includes one.
+     - minor
+     - Each lane holds its neighbors' boundary codes for the current and the
+       next section. Lane 0's cell 0 uses the plain thresholds.
+     - ``boundaries``, ``extremes``
+   * - R11
+     - Twelve macro columns take 200.6 um of the 280 um core, and the kit's
+       default halo of 10 um on every side makes the row 331 um wide.
+     - minor
+     - Halos are set per side (about 10 um at pin channels, 0 to 2 um where
+       macros stand back to back, 2 um at the ends), derived in
+       :doc:`floorplan`.
+     - CI floorplan check, routed layout without router violations
+   * - C1
+     - A reset that asserts just before a ``clk`` edge while a context is
+       being written makes some address bits take their reset value and others
+       their data, with the write enable still 1, so another block's context
+       is overwritten. Clock-gate enables and handshake outputs also change
+       mid-cycle.
+     - serious
+     - Each reset reaches the logic through two further plain flip-flops, so
+       that assertion and release are both synchronous. Registers, clock-gate
+       enables and port gating use only that signal.
+     - ``reset_core`` (reset asserted about 30 ps before an edge during a
+       context write, every context checked)
+   * - C2
+     - A slot is given up after its corrected data has passed the tag check
+       but before its update pass starts, and the pass then reads the next
+       section's codes.
+     - serious
+     - The tag check claims the slot in the same cycle, and a claimed slot is
+       never given up. If the slot was given up first, the corrected section
+       is discarded as stale.
+     - ``tags``, assertion that a claimed slot is never given up
+   * - C3
+     - In the lossless mode a first beat is accepted with no slot, so its
+       context is read only after a later update, which breaks the version
+       rule of R1.
+     - serious
+     - ``bp_ready`` stays low after a section's last beat until a slot is
+       guaranteed for the next first beat, and the slot is allocated when
+       that beat is accepted.
+     - ``versions``
+   * - C4
+     - A reset of one domain leaves ``CTRL`` and its core copy different. The
+       lossless mode is lost after ``rst_n`` alone, or kept after ``presetn``
+       alone.
+     - serious
+     - ``CTRL`` is sent to the core again whenever either reset ends. After a
+       core reset ``bp_ready`` and ``cd_ready`` stay low until it has
+       arrived.
+     - ``ctrl_reset``
+
+Three assertions in ``eq_slot_ctrl`` run in every testbench run: the first
+output beat leaves within 12 cycles of the first raw read, each macro sees at
+most one access per cycle, and a claimed slot is never given up.
