@@ -1,0 +1,147 @@
+"""Spot checks of the reference model"""
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from felloe_model import (CELLS, LANES, Context, Core, Equalized, bitplane_beats, codes_from_beats,
+                          corrected_beats, gray, inverse_gray, neighbor, quantize, slice_value,
+                          states_from_beats, write_back)
+
+
+def flat_context(**fields):
+    ctx = Context([0] * 32, [64 + 120 * s for s in range(8)], [124 + 120 * j for j in range(7)])
+    for name, value in fields.items():
+        setattr(ctx, name, value)
+    return ctx
+
+
+def test_slice_counts_thresholds_in_any_order():
+    assert slice_value(100, [0, 50, 100, 150, 200, 250, 300]) == 3
+    assert slice_value(100, [300, 100, 0, 2000, -5, 99, 101]) == 4
+    assert slice_value(-2048, [-2048] * 7) == 7
+
+
+def test_quantize_bands():
+    cases = {0: 0, 15: 0, 16: 1, 31: 1, 32: 2, 63: 2, 64: 4, 127: 4, 128: 8, 3040: 8,
+             -15: 0, -16: -1, -32: -2, -64: -4, -128: -8}
+    for error, q in cases.items():
+        assert quantize(error) == q, error
+
+
+def test_inverse_gray():
+    for state in range(8):
+        assert inverse_gray(gray(state)) == state
+    assert [gray(s) for s in range(8)] == [0, 1, 3, 2, 6, 7, 5, 4]
+
+
+def test_context_fields_and_round_trip():
+    rng = random.Random(3)
+    ctx = Context([rng.randint(-512, 511) for _ in range(32)], [rng.randint(-2048, 2047) for _ in range(8)],
+                  [rng.randint(-2048, 2047) for _ in range(7)], 15, 9, 7, 1)
+    word = ctx.to_int()
+    assert Context.from_int(word) == ctx
+    assert (word >> 511) & 1 == 1
+    assert (word >> 508) & 7 == 7
+    assert (word >> 504) & 15 == 9
+    assert (word >> 500) & 15 == 15
+    assert ((word >> 310) & 0x3FF) == ctx.coef[31] & 0x3FF
+    assert ((word >> 404) & 0xFFF) == ctx.mean[7] & 0xFFF
+    assert len(ctx.words()) == 16
+
+
+def test_write_back_truncates_toward_minus_infinity_and_saturates():
+    ctx = flat_context(step_c=2, step_m=0)
+    sums_c = [0] * 32
+    sums_c[0] = -5
+    sums_c[1] = 5
+    sums_c[2] = 4000
+    ctx.coef[3] = -510
+    sums_c[3] = -40
+    sums_m = [0] * 8
+    ctx.mean[7] = 2040
+    sums_m[7] = 100
+    new = write_back(ctx, sums_c, sums_m)
+    assert new.coef[0] == -2
+    assert new.coef[1] == 1
+    assert new.coef[2] == 511
+    assert new.coef[3] == -512
+    assert new.mean[7] == 2047
+    assert new.thr == ctx.thr
+
+
+def test_neighbors_at_segment_and_section_edges():
+    assert neighbor(0, 0, -1) is None
+    assert neighbor(0, 1, -2) is None
+    assert neighbor(3, 0, -1) == (2, 255, False)
+    assert neighbor(3, 1, -2) == (2, 255, False)
+    assert neighbor(3, 0, -2) == (2, 254, False)
+    assert neighbor(3, 255, 1) == (4, 0, False)
+    assert neighbor(3, 254, 2) == (4, 0, False)
+    assert neighbor(LANES - 1, 255, 1) is None
+    assert neighbor(LANES - 1, 254, 2) is None
+    assert neighbor(5, 7, -1) == (5, 6, True)
+
+
+def test_zero_coefficients_give_tentative_decisions():
+    rng = random.Random(5)
+    codes = [[rng.randrange(32) for _ in range(CELLS)] for _ in range(LANES)]
+    result = Equalized(codes, flat_context(rel_shift=0))
+    assert result.d == result.t
+    assert result.v[4][9] == 32 * codes[4][9]
+
+
+def test_left_neighbor_uses_final_decision_in_own_segment():
+    ctx = flat_context()
+    ctx.coef[8 + 3] = 100
+    codes = [[0] * CELLS for _ in range(LANES)]
+    codes[0][0] = 8
+    codes[0][1] = 8
+    result = Equalized(codes, ctx)
+    assert result.t[0][0] == 2 and result.d[0][0] == 2
+    assert result.used[0][1][0] == (-1, 2)
+    assert result.v[0][1] == 256 - ctx.coef[8 + 2]
+
+
+def test_reliability_uses_4095_outside_the_thresholds():
+    ctx = flat_context(rel_shift=0)
+    codes = [[0] * CELLS for _ in range(LANES)]
+    result = Equalized(codes, ctx)
+    assert result.d[0][0] == 0
+    assert result.rel[0][0] == min(15, abs(0 - ctx.thr[0]))
+
+
+def test_beat_packing_round_trip():
+    rng = random.Random(9)
+    codes = [[rng.randrange(32) for _ in range(CELLS)] for _ in range(LANES)]
+    states = [[rng.randrange(8) for _ in range(CELLS)] for _ in range(LANES)]
+    beats = bitplane_beats(codes)
+    assert len(beats) == 10 * LANES
+    assert codes_from_beats(beats) == codes
+    assert bitplane_beats(codes)[0] & 1 == codes[0][0] & 1
+    assert (beats[1] >> LANES) & 1 == (codes[0][1] >> 1) & 1
+    assert states_from_beats(corrected_beats(states)) == states
+
+
+def test_default_mode_gives_up_the_oldest_waiting_slot():
+    core = Core()
+    core.contexts[1] = flat_context()
+    codes = [[0] * CELLS for _ in range(LANES)]
+    for section in range(4):
+        core.allocate(section, 1, codes)
+    core.equalized(0)
+    core.equalized(1)
+    record = core.allocate(4, 1, codes)
+    assert record['given_up'] == 0 and core.dropped == 1
+    assert core.cd_first(0, 0, False, codes)[0] == 'stale' and core.stale == 1
+    assert core.cd_first(1, 1, False, codes)[0] == 'claim'
+
+
+if __name__ == '__main__':
+    tests = [value for name, value in sorted(globals().items()) if name.startswith('test_')]
+    for test in tests:
+        test()
+        print(f'{test.__name__} passed')
+    print(f'{len(tests)} passed, 0 failed')

@@ -1,0 +1,24 @@
+// Kit clock gate model
+
+module ICGx1_ASAP7_75t_R (
+  GCLK,
+  ENA,
+  SE,
+  CLK
+);
+
+  output GCLK;
+  input  ENA;
+  input  SE;
+  input  CLK;
+
+  reg enable;
+
+  // latch the enable while the clock is low
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable = ENA | SE;
+
+  assign GCLK = CLK & enable;
+
+endmodule
