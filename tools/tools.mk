@@ -1,0 +1,19 @@
+# Tool commands for the Makefile
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# Synthesis, by the team's script
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+# Place and route, one Tcl script a stage
+PNR_RUN = $(PNR) -exit -no_init
+
+# Equivalence of the synthesized netlist with the RTL
+EQUIV_RUN = bash tools/equiv.sh
+
+# Open tools for pictures and for sign-off's own runs
+OPENROAD := openroad
