@@ -1,0 +1,11 @@
+run,date,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2)
+p01,2026-12-21,3b9ae20 + RTL working tree (LANES=24),place,-9.6,-45.6,21.0,not routed,not routed,41909
+p02,2026-12-21,3b9ae20 + RTL working tree (LANES=24),place,5.9,0.0,20.9,not routed,not routed,41625
+s12,2026-12-21,3b9ae20 + RTL working tree (LANES=12),place,0.0,0.0,20.8,not routed,not routed,32965
+p03,2026-12-21,3b9ae20 + RTL working tree (LANES=24),place,-1.0,-1.0,20.8,not routed,not routed,41527
+p04,2026-12-21,3b9ae20 + RTL working tree (LANES=24),place,-90.7,-57519.3,20.8,not routed,not routed,41140
+p05,2026-12-21,3b9ae20 + RTL working tree (LANES=24),place,-104.4,-66279.6,20.7,not routed,not routed,41118
+p06,2026-12-21,3b9ae20 + RTL working tree (LANES=24),place,20.8,0.0,20.7,not routed,not routed,41684
+p07,2026-12-21,3b9ae20 + RTL working tree (LANES=24),place,9.6,0.0,20.7,not routed,not routed,41625
+s12b,2026-12-21,1f975e9 + RTL working tree (LANES=12),place,14.8,0.0,20.7,not routed,not routed,31882
+p08,2026-12-21,1f975e9 + RTL working tree (LANES=24),place,14.9,0.0,20.8,not routed,not routed,40424
