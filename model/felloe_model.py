@@ -2,7 +2,7 @@
 
 import copy
 
-LANES = 24
+LANES = 12
 CELLS = 256
 SLOTS = 4
 BLOCKS = 256

@@ -4,7 +4,7 @@
 
 module felloe_eq_tb;
 
-  localparam int LANES = 24;
+  localparam int LANES = 12;
   localparam int BP_BEATS = 240;
   localparam int CD_BEATS = 144;
   localparam int CELLS = 256;
