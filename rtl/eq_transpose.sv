@@ -24,6 +24,7 @@ module eq_transpose #(
   localparam int WORDS = RING / LANES;
   localparam int SECTION_GROUPS = 2 * LANES;
   localparam int WIDTH = PLANES * LANES;
+  localparam int LEAD = PLANES + 2;
 
   logic [127:0]       ring [GROUPS][PLANES];
   logic [RING-1:0]    ring_plane [PLANES];
@@ -50,13 +51,34 @@ module eq_transpose #(
   logic               output_clock;
   logic               output_enable;
   logic [GROUPS-1:0]  write_select;
+  logic [GROUPS-1:0]  fill_permit;
+
+  // first ring word that needs a group
+  function automatic int need_word(input int group);
+    int word;
+    word = 0;
+    while (word < WORDS - 1 && (LANES * word + LANES - 1) / 128 < group) begin
+      word = word + 1;
+    end
+    return word;
+  endfunction
+
+  // ring words from which a group may be filled: its beats take PLANES
+  // cycles, and the registered ready in front of the ring two more
+  function automatic logic [WORDS-1:0] permit_mask(input int group);
+    logic [WORDS-1:0] mask;
+    for (int word = 0; word < WORDS; word++) begin
+      mask[word] = (need_word(group) - word + WORDS) % WORDS <= LEAD;
+    end
+    return mask;
+  endfunction
 
   // write one plane beat into its group
   for (genvar group = 0; group < GROUPS; group++) begin : g_write_select
     assign write_select[group] = write_group == 2'(group);
   end
 
-  assign in_ready = !(|(group_full & write_select));
+  assign in_ready = !(|(group_full & write_select)) & |(fill_permit & write_select);
   assign write    = in_valid & in_ready;
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
@@ -102,6 +124,21 @@ module eq_transpose #(
         end
       end else begin
         write_plane <= write_plane + 3'd1;
+      end
+    end
+  end
+
+  // Fill a group only shortly before the reader needs it. A group holds more
+  // words than it takes beats to write, so a free-running input would run
+  // far ahead of the output and delay the end of the section.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_permit
+    localparam logic [WORDS-1:0] PERMIT = permit_mask(group);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fill_permit[group] <= 1'b0;
+      end else begin
+        fill_permit[group] <= |(word_select & PERMIT);
       end
     end
   end

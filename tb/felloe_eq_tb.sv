@@ -5,8 +5,8 @@
 module felloe_eq_tb;
 
   localparam int LANES = 12;
-  localparam int BP_BEATS = 240;
-  localparam int CD_BEATS = 144;
+  localparam int BP_BEATS = 10 * LANES;
+  localparam int CD_BEATS = 6 * LANES;
   localparam int CELLS = 256;
   localparam int MAX_BP = 32;
   localparam int MAX_CD = 32;
