@@ -403,9 +403,17 @@ module eq_ctx (
     reg_quarter <= mem_rdata[128*reg_word[3:2] +: 128];
   end
 
+  // merge the written word
+  // Each word is chosen by a constant slice, because a variable part-select
+  // on the left side is turned by some readers into a shift of a 32-bit value.
   always_comb begin
-    reg_merged = reg_quarter;
-    reg_merged[32*reg_word[1:0] +: 32] = reg_wdata;
+    for (int word = 0; word < 4; word++) begin
+      if (reg_word[1:0] == 2'(word)) begin
+        reg_merged[32*word +: 32] = reg_wdata;
+      end else begin
+        reg_merged[32*word +: 32] = reg_quarter[32*word +: 32];
+      end
+    end
   end
 
   assign apb_rsp = op == OP_REGISTER && step == 4'd2;

@@ -179,8 +179,9 @@ module eq_egress #(
   assign dec_valid = port_valid & reset_local_n;
   assign dec_data  = {{(256 - 7 * LANES){1'b0}}, head_beat[7*LANES-1:0]};
   assign dec_tag   = head_beat[7*LANES+7:7*LANES];
-  assign dec_last  = head_beat[7*LANES+8];
-  assign dec_first = head_beat[7*LANES+9];
+  // framing bits are held low between beats, since the head is loaded in reset
+  assign dec_last  = head_beat[7*LANES+8] & port_valid;
+  assign dec_first = head_beat[7*LANES+9] & port_valid;
 
   // check that the credits keep the FIFO from overflowing
   a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
