@@ -1,0 +1,148 @@
+#!/usr/bin/env bash
+# Negative tests of the project's own checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+placed_def=${PLACED_DEF:-build/felloe_eq/place.def}
+chain_list=${CHAIN_LIST:-build/felloe_eq/scan_chains.txt}
+work=${SELFTEST_DIR:-build/checks/selftest}
+export PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
+rm -rf "$work"
+mkdir -p "$work"
+
+passed=0
+failed=0
+failures=()
+
+# Run one check, expecting pass or fail, and the pattern in its output
+expect() {
+    local name=$1 outcome=$2 pattern=$3
+    shift 3
+    echo "=== ${name}: expecting ${outcome}"
+    local status=0
+    "$@" > "$work/${name}.log" 2>&1 || status=$?
+    local seen=fail
+    [ "$status" -eq 0 ] && seen=pass
+    if [ "$seen" = "$outcome" ] && grep -qE -- "$pattern" "$work/${name}.log"; then
+        passed=$((passed + 1))
+        echo "=== ${name}: ok (exit ${status})"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        tail -5 "$work/${name}.log"
+        echo "=== ${name}: WRONG (exit ${status}, wanted ${outcome} with '${pattern}')"
+    fi
+}
+
+# Record a test that could not be set up
+broken() {
+    failed=$((failed + 1))
+    failures+=("$1")
+    echo "=== $1: not run, $2"
+}
+
+for input in "$placed_def" "$chain_list" flow/pin_order.csv rtl/files.f rtl/eq_passthru.sv; do
+    [ -f "$input" ] || { echo "selftest: missing $input"; echo "0 passed, 1 failed"; exit 1; }
+done
+
+# Pin order: one pass-through pin moved by a track
+python3 - "$placed_def" "$work/pin_moved.def" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+entry = re.search(r"- pt_out_data\[5\] .*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", text, re.S)
+moved = str(int(entry.group(2)) + 48)
+open(sys.argv[2], "w").write(text[:entry.start(2)] + moved + text[entry.end(2):])
+EOF
+expect pin_moved fail "pt_out_data\[5\] at y" python3 scripts/check_pin_order.py --def "$work/pin_moved.def"
+
+# Pin order: two west rows of the order file swapped
+python3 - flow/pin_order.csv "$work/pin_order_swapped.csv" <<'EOF'
+import sys
+lines = open(sys.argv[1]).read().splitlines(keepends=True)
+first = next(i for i, line in enumerate(lines) if line.startswith("pt_in_data[3],"))
+second = next(i for i, line in enumerate(lines) if line.startswith("pt_in_data[4],"))
+lines[first] = lines[first].replace("pt_in_data[3],", "pt_in_data[4],")
+lines[second] = lines[second].replace("pt_in_data[4],", "pt_in_data[3],")
+open(sys.argv[2], "w").write("".join(lines))
+EOF
+expect pin_file_swapped fail "order in .* differs from the layout" \
+    python3 scripts/check_pin_order.py --def "$placed_def" --pins "$work/pin_order_swapped.csv"
+expect pin_missing_def fail "FAIL missing" python3 scripts/check_pin_order.py --def "$work/none.def"
+
+# Layout: every cell in SLVT
+sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/(_ASAP7_75t_)(R|L) /\1SL /' "$placed_def" > "$work/all_slvt.def"
+expect layout_slvt fail "FAIL SLVT" python3 scripts/check_layout.py --def "$work/all_slvt.def" --work "$work/layout"
+
+# Layout: legal wires on M2 and M3 pass, a signal wire through M8 fails
+net=$(grep -m1 -oE '^    - pt_in_valid ' "$placed_def" | tr -d ' -')
+if [ -n "$net" ]; then
+    sed -E "/^NETS/,/^END NETS/ s/^(    - pt_in_valid .*) ;$/\1 + ROUTED M2 ( 1000 1000 ) ( 1000 5000 ) VIA23 NEW M3 ( 1000 5000 ) ( 9000 5000 ) ;/" \
+        "$placed_def" > "$work/wire_m3.def"
+    sed -E "/^NETS/,/^END NETS/ s/^(    - pt_in_valid .*) ;$/\1 + ROUTED M7 ( 1000 1000 ) ( 1000 5000 ) VIA78 NEW M8 ( 1000 5000 ) ( 9000 5000 ) ;/" \
+        "$placed_def" > "$work/wire_m8.def"
+    expect layout_wire_m3 pass "ok   routing: [0-9]+ signal wire paths, 0 nets" \
+        python3 scripts/check_layout.py --def "$work/wire_m3.def" --work "$work/layout"
+    expect layout_wire_m8 fail "FAIL routing: .* pt_in_valid \(M8\)" \
+        python3 scripts/check_layout.py --def "$work/wire_m8.def" --work "$work/layout"
+else
+    broken layout_wire_m8 "no net pt_in_valid in $placed_def"
+fi
+expect layout_no_tree fail "FAIL clock: not run: no clock tree" \
+    python3 scripts/check_layout.py --def "$placed_def" --require-clock-tree --work "$work/layout"
+
+# Layout: one port register moved onto the clock root, ahead of its tree
+tree_def=${CLOCK_TREE_DEF:-}
+for candidate in build/felloe_eq/final.def build/felloe_eq/cts.def; do
+    [ -z "$tree_def" ] && [ -f "$candidate" ] && tree_def=$candidate
+done
+if [ -n "$tree_def" ] && python3 - "$tree_def" "$work/skewed.def" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+pin = r"( u_passthru.east_valid$_DFF_P_ CLK )"
+start = text.index("\nNETS")
+leaf = text.index(pin, start)
+text = text[:leaf] + text[leaf + len(pin):]
+root = re.compile(r"^    - clk \( PIN clk \)", re.M).search(text, start)
+text = text[:root.end()] + " " + pin + text[root.end():]
+open(sys.argv[2], "w").write(text)
+EOF
+then
+    expect layout_skew fail "pt_out_valid +u_passthru.east_valid.* ps \\(-[0-9]{3}" \
+        python3 scripts/check_layout.py --def "$work/skewed.def" --work "$work/layout_skew"
+else
+    broken layout_skew "no DEF with a clock tree (set CLOCK_TREE_DEF)"
+fi
+
+# Scan: one chain cut in the netlist
+echo "=== writing the netlist of $placed_def"
+if NETLIST_DEF=$placed_def NETLIST_FILE=$work/layout.v BUILD_DIR=$work \
+        openroad -exit -no_init scripts/write_netlist.tcl > "$work/write_netlist.log" 2>&1; then
+    python3 - "$work/layout.v" "$chain_list" "$work/cut.v" <<'EOF'
+import re, sys
+members = [line.strip().replace("\\", "") for line in open(sys.argv[2]) if line.startswith("  ")]
+victim = members[len(members) // 3]
+text = open(sys.argv[1]).read()
+place = text.index("\\" + victim + " ")
+end = text.index(";", place)
+cut = re.sub(r"\.SI\([^()]*\)", ".SI(1'b0)", text[place:end])
+open(sys.argv[3], "w").write(text[:place] + cut + text[end:])
+print(f"cut before {victim}")
+EOF
+    expect scan_cut fail "  FAIL, no path from" \
+        python3 scripts/scan_shift.py --netlist "$work/cut.v" --chains "$chain_list" --work "$work/scan"
+else
+    broken scan_cut "writing the netlist failed, see $work/write_netlist.log"
+fi
+{ head -3 "$chain_list"; echo "stray line"; tail -n +4 "$chain_list"; } > "$work/chains_stray.txt"
+expect scan_unread fail "cannot read 'stray line'" \
+    python3 scripts/scan_shift.py --netlist "$work/layout.v" --chains "$work/chains_stray.txt" --work "$work/scan"
+
+# Four-state check: the pass-through valid never reset
+sed -e 's/east_valid <= 1'"'"'b0;/east_valid <= east_valid;/' -e 's/east_valid <= west_valid;/east_valid <= east_valid | west_valid;/' \
+    rtl/eq_passthru.sv > "$work/eq_passthru.sv"
+sed "s@rtl/eq_passthru.sv@$work/eq_passthru.sv@" rtl/files.f > "$work/files.f"
+expect xcheck_valid fail "pt_out_valid is x" bash tools/xcheck.sh "$work/files.f" "$work/xcheck"
+
+echo "failed tests: ${failures[*]:-none}"
+echo "${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
