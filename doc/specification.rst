@@ -576,8 +576,9 @@ derated by 10%.
    * - scan and test
      - ``scan_*``, ``test_mode``
      - north
-     - shift mode: 4 ns on ``clk`` (chains 0 to 14) or ``pclk`` (chain 15);
-       ``test_mode`` is static in both modes
+     - 300 ps on ``clk`` for chains 0 to 14 and 4 ns on ``pclk`` for chain
+       15; in the shift mode 4 ns on the chain's clock. ``test_mode`` is
+       static in both modes
 
 In the shift mode every port keeps its functional budget scaled to the 10 ns
 period: the interfaces on ``clk`` have 4 ns in and out, APB keeps 4 ns.
