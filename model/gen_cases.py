@@ -23,6 +23,11 @@ WRITE_BACK_MARGIN = 64
 # Context words that hold thresholds alone
 THRESHOLD_WORDS = (13, 14)
 
+# Hold of the last corrected beat after a CONFIG read in the first threshold race, one cycle more in each
+# of the next, so that the write-back sweeps a whole pclk period past the write that follows the read
+RACE_HOLD = 17
+RACE_STEPS = 14
+
 
 # Channel and data
 
@@ -595,7 +600,7 @@ def run_reset_core(sc):
     sc.core.core_in_reset = False
 
     # first beat held across the reset, taken when bp_ready rises
-    s.append(sc.section(blocks[0], data[5], [gate('RSTA', r, 0)]))
+    s.append(sc.section(blocks[0], data[5], [gate('RSTA', r, 1)]))
     sc.wait_core_ready([gate('RSTR', r, 0)])
     sc.read_counters()
     for b in blocks:
@@ -614,6 +619,15 @@ def run_reset_core(sc):
     sc.read_counters([gate('CDL', last, WRITE_BACK_MARGIN)])
     for b in blocks:
         sc.read_context(b)
+
+    # a first beat offered from the edge at which the core enters reset, with a slot free
+    r = sc.reset('core', [gate('APB', len(sc.apb) - 1, 0)], 100, 30)
+    s.append(sc.section(blocks[3], data[8], [gate('RSTA', r, 1)]))
+    sc.wait_core_ready([gate('RSTR', r, 0)])
+    sc.equalized(s[-1])
+    last = sc.answer(s[-1], gates=[gate('DECL', s[-1], 40)])
+    sc.read_counters([gate('CDL', last, WRITE_BACK_MARGIN)])
+    sc.read_context(blocks[3])
     sc.watchdog = 60000
 
 
@@ -734,6 +748,26 @@ def run_apb_race(sc):
     for i in (3, 4):
         sc.equalized(s[i])
         last = sc.answer(s[i], gates=[gate('DECL', s[i], 40)])
+
+    # threshold writes across the write-backs of the block
+    # An APB write starts only on a pclk edge, so the write-back is moved instead. The last corrected beat
+    # waits for a CONFIG read plus a hold that grows by a cycle, and the write follows that read at once.
+    sc.apb_write(CTX_BLOCK, target, [gate('CDL', last, WRITE_BACK_MARGIN)])
+    written = len(sc.apb) - 1
+    updated = last
+    for hold in range(RACE_HOLD, RACE_HOLD + RACE_STEPS):
+        section = sc.section(target, Section(rng, channels[target]),
+                             [gate('APB', written, 0), gate('CDL', updated, WRITE_BACK_MARGIN)])
+        sc.equalized(section)
+        marker = len(sc.apb)
+        updated = sc.corrected(section, gates=[gate('DECL', section, 30)], last_gate=gate('APB', marker, hold))
+        sc.cd_first(updated)
+        sc.apb_read(CONFIG, [gate('CDF', updated, CELLS + 40)])
+        word = THRESHOLD_WORDS[hold % 2]
+        written = sc.apb_write(CTX_DATA + 4 * word, rng.getrandbits(32), commuting=True)
+        sc.cd_last(updated)
+    sc.read_context(target, [gate('CDL', updated, WRITE_BACK_MARGIN)])
+
     sc.read_counters([gate('CDL', last, WRITE_BACK_MARGIN)])
     for b in blocks:
         sc.read_context(b)

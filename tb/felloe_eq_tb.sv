@@ -262,6 +262,12 @@ module felloe_eq_tb;
   int apb_epoch = 0;
   longint core_up_at = 0;
 
+  // edges at which the logic of each domain is in reset
+  longint core_held_from = 0;
+  longint core_held_to = 64'h7fff_ffff_ffff_ffff;
+  longint apb_held_from = 0;
+  longint apb_held_to = 64'h7fff_ffff_ffff_ffff;
+
   // APB master state
   int apb_idx = 0;
   int apb_state = 0;
@@ -372,9 +378,11 @@ module felloe_eq_tb;
     @(negedge pclk);
     presetn = 1'b1;
     apb_up_at = pcycle + 4;
+    apb_held_to = pcycle + 4;
     @(negedge clk);
     rst_n = 1'b1;
     core_up_at = cycle + 4;
+    core_held_to = cycle + 4;
     running = 1'b1;
     $display("[%0d] resets released", cycle);
   end
@@ -420,6 +428,8 @@ module felloe_eq_tb;
       if (!rst_active && rst_gates(rst_idx, now)) begin
         drive_rst_n(1'b0, int'(rsti[rst_idx * ITEM_RST + 6]));
         t_rsta[rst_idx] = now;
+        core_held_from = now + 2;
+        core_held_to = 64'h7fff_ffff_ffff_ffff;
         rst_active = 1'b1;
         core_epoch++;
         bp_abort = 1'b1;
@@ -430,25 +440,16 @@ module felloe_eq_tb;
         drive_rst_n(1'b1, int'(rsti[rst_idx * ITEM_RST + 6]));
         t_rstr[rst_idx] = now;
         core_up_at = now + 4;
+        core_held_to = now + 3;
         rst_active = 1'b0;
         $display("[%0d] core reset %0d released", now, rst_idx);
         rst_idx++;
       end
     end
 
-    // outputs of the logic while it is in reset
-    if (rst_active && now >= t_rsta[rst_idx] + 3) begin
-      if (bp_ready !== 1'b0)
-        fail("bp_ready is not low while the core is in reset");
-      if (cd_ready !== 1'b0)
-        fail("cd_ready is not low while the core is in reset");
-      if (dec_valid !== 1'b0)
-        fail("dec_valid is not low while the core is in reset");
-    end
-
     // give up what the reset took
     if (bp_abort && rst_active && now >= t_rsta[rst_idx] + 3) begin
-      if (bp_active) begin
+      if (bp_active && bp_field(bp_idx, 1) < core_epoch) begin
         $display("[%0d] section %0d cut by the reset after %0d beats", now, bp_idx, bp_beat);
         bp_active = 1'b0;
         bp_holding = 1'b0;
@@ -488,6 +489,20 @@ module felloe_eq_tb;
     drive_pairs(now);
     drive_bp(now);
     drive_cd(now);
+
+    // Check the handshakes at every edge from the third after rst_n falls to the fourth after it rises.
+    // The edge at which the logic enters reset is the one a handshake register alone still lets through.
+    if (now >= core_held_from && now <= core_held_to) begin
+      if (bp_ready !== 1'b0)
+        fail($sformatf("bp_ready is high at edge %0d, inside the core reset from edge %0d%s", now, core_held_from,
+                       bp_valid ? string'(" with bp_valid high") : string'("")));
+      if (cd_ready !== 1'b0)
+        fail($sformatf("cd_ready is high at edge %0d, inside the core reset from edge %0d%s", now, core_held_from,
+                       cd_valid ? string'(" with cd_valid high") : string'("")));
+      if (dec_valid !== 1'b0)
+        fail($sformatf("dec_valid is high at edge %0d, inside the core reset from edge %0d", now, core_held_from));
+    end
+
     check_dec(now);
     check_passthru();
     check_done(now);
@@ -547,7 +562,8 @@ module felloe_eq_tb;
 
   task automatic drive_bp(longint now);
     int base;
-    if (!bp_active && !bp_abort && !pair_pending) begin
+    // A section of the new epoch may be offered before the old one is given up.
+    if (!bp_active && !pair_pending) begin
       while (bp_idx < n_bp && bp_field(bp_idx, 1) < core_epoch)
         bp_idx++;
       if (bp_idx < n_bp && bp_field(bp_idx, 6) == 0 && bp_field(bp_idx, 1) == core_epoch && bp_gates(bp_idx, now)) begin
@@ -814,12 +830,15 @@ module felloe_eq_tb;
         apb_epoch++;
         apb_abort = 1'b1;
         apb_abort_at = pcycle + 1;
+        apb_held_from = pcycle + 3;
+        apb_held_to = 64'h7fff_ffff_ffff_ffff;
         $display("[%0d] APB reset %0d asserted", now, rst_idx);
       end else if (prst_active && pcycle >= apb_abort_at + longint'(rsti[rst_idx * ITEM_RST + 5])) begin
         drive_presetn(1'b1, int'(rsti[rst_idx * ITEM_RST + 6]));
         t_rstr[rst_idx] = now;
         p_rstr[rst_idx] = pcycle + 1;
         apb_up_at = pcycle + 4;
+        apb_held_to = pcycle + 4;
         prst_active = 1'b0;
         $display("[%0d] APB reset %0d released", now, rst_idx);
         rst_idx++;
@@ -841,6 +860,11 @@ module felloe_eq_tb;
     end
     if (apb_ready === 1'bx)
       fail("apb_ready is unknown");
+
+    // check apb_ready at the next pclk edge against the APB reset
+    if (pcycle + 1 >= apb_held_from && pcycle + 1 <= apb_held_to && apb_ready !== 1'b0)
+      fail($sformatf("apb_ready is high at pclk edge %0d, inside the APB reset from pclk edge %0d%s", pcycle + 1,
+                     apb_held_from, apb_sel && apb_enable ? string'(" in an access phase") : string'("")));
 
     case (apb_state)
       1: begin
