@@ -7,8 +7,11 @@ to R11 was fixed in the plan, and the fixes are part of :doc:`specification`.
 Rows C1 to C4 are cases found later by reading the plan, and were fixed in the
 same way.
 
-The last column is the planned coverage and reports no results. A run named
-there is a testbench run, which you start with ``+test=NAME``, and an
+The last column names the runs and assertions that cover each row. For R1
+to R5 and C2 to C4 a planted fault in ``tests/faults/`` takes the fix back
+out of the RTL, and the runs named in bold fail with it and pass without it
+(bench and RTL at commit ``a0a37c8``, results in ``tests/faults/README.rst``).
+A run is a testbench run, which you start with ``+test=NAME``, and an
 assertion is one of the RTL assertions in ``eq_slot_ctrl``.
 
 .. list-table::
@@ -32,7 +35,7 @@ assertion is one of the RTL assertions in ``eq_slot_ctrl``.
        accepted, and the equalizer and the update pass both use it. The read
        waits for a pending write-back of the same block whose corrected data
        is complete.
-     - ``versions``, ``workload``
+     - **versions**, **slow_lossless**, ``workload``
    * - R2
      - A slot is busy for about 780 + D cycles (D is the decoder
        turnaround) and a new section needs one every 256 cycles, so four slots
@@ -43,7 +46,8 @@ assertion is one of the RTL assertions in ``eq_slot_ctrl``.
        states the bound. By default the oldest waiting slot gives up its
        update and ``DROPPED`` counts it. ``CTRL.LOSSLESS`` makes the input
        wait instead.
-     - ``slow_default``, ``slow_lossless``, ``workload``
+     - **slow_lossless**, **versions**, **ctrl_reset** (the lossless mode),
+       ``slow_default`` (give-ups counted)
    * - R3
      - After ``rst_n`` pulses alone with two sections inside the decoder, the
        decoder returns an old section's page bits, which are paired with a new
@@ -52,7 +56,7 @@ assertion is one of the RTL assertions in ``eq_slot_ctrl``.
      - ``dec_tag`` leaves with each section and returns as ``cd_tag``.
        Corrected data that matches no waiting section is discarded and
        counted in ``STALE``. The decoder is reset with ``rst_n``.
-     - ``tags``, ``reset_core``
+     - **tags**, **slow_default**, **ctrl_reset**, ``reset_core``
    * - R4
      - ``rst_n`` falls 300 ps after an edge. The registered ``bp_ready``
        stays high at the next edge, the source counts its beat as delivered,
@@ -61,7 +65,8 @@ assertion is one of the RTL assertions in ``eq_slot_ctrl``.
      - serious
      - Each handshake output is ANDed with a local copy of its domain's
        synchronous reset.
-     - ``reset_core``, ``reset_apb``
+     - **reset_core**, **ctrl_reset** (no transfer at an edge inside the
+       reset window), ``reset_apb``
    * - R5
      - An APB write to a context word is a read-modify-write of a 128-bit
        macro word. If it reads between the read and the write of an update
@@ -70,7 +75,8 @@ assertion is one of the RTL assertions in ``eq_slot_ctrl``.
      - serious
      - The arbiter grants whole read-modify-writes, and no other access to
        the block starts between the read and the write.
-     - ``apb_race``, assertion of one access per macro per cycle
+     - **apb_race** (fourteen write-backs swept across a ``pclk`` period
+       against threshold writes), assertion of one access per macro per cycle
    * - R6
      - Slicing cell k+1 for all eight states of cell k also needs the k-2
        term, so the speculative stage is as deep as the direct loop. At
@@ -135,8 +141,9 @@ assertion is one of the RTL assertions in ``eq_slot_ctrl``.
      - Each reset reaches the logic through two further plain flip-flops, so
        that assertion and release are both synchronous. Registers, clock-gate
        enables and port gating use only that signal.
-     - ``reset_core`` (reset asserted about 30 ps before an edge during a
-       context write, every context checked)
+     - ``reset_core`` (reset asserted 30 ps before an edge during a context
+       write, every context checked). A simulation without delays cannot show
+       the mixed capture itself, so no planted fault covers this row
    * - C2
      - A slot is given up after its corrected data has passed the tag check
        but before its update pass starts, and the pass then reads the next
@@ -145,7 +152,9 @@ assertion is one of the RTL assertions in ``eq_slot_ctrl``.
      - The tag check claims the slot in the same cycle, and a claimed slot is
        never given up. If the slot was given up first, the corrected section
        is discarded as stale.
-     - ``tags``, assertion that a claimed slot is never given up
+     - **tags** (through the assertion of one access per macro per cycle;
+       the assertion that a claimed slot is never given up does not fire on
+       this fault)
    * - C3
      - In the lossless mode a first beat is accepted with no slot, so its
        context is read only after a later update, which breaks the version
@@ -154,7 +163,8 @@ assertion is one of the RTL assertions in ``eq_slot_ctrl``.
      - ``bp_ready`` stays low after a section's last beat until a slot is
        guaranteed for the next first beat, and the slot is allocated when
        that beat is accepted.
-     - ``versions``
+     - **versions**, **slow_lossless**, **tags** (assertion that an
+       allocation has a slot), **ctrl_reset**
    * - C4
      - A reset of one domain leaves ``CTRL`` and its core copy different. The
        lossless mode is lost after ``rst_n`` alone, or kept after ``presetn``
@@ -163,7 +173,7 @@ assertion is one of the RTL assertions in ``eq_slot_ctrl``.
      - ``CTRL`` is sent to the core again whenever either reset ends. After a
        core reset ``bp_ready`` and ``cd_ready`` stay low until it has
        arrived.
-     - ``ctrl_reset``
+     - **ctrl_reset**
 
 Three assertions in ``eq_slot_ctrl`` run in every testbench run: the first
 output beat leaves within 12 cycles of the first raw read, each macro sees at
