@@ -12,6 +12,7 @@ module eq_reset_sync (
   logic stage2;
   logic stage3;
   logic stage4;
+  logic test_mode_n;
 
   // clear the first two stages asynchronously
   always_ff @(posedge clk or negedge rst_in_n) begin
@@ -31,7 +32,28 @@ module eq_reset_sync (
   end
 
   // let scan drive the reset directly
-  assign rst_n_early = test_mode ? rst_in_n : stage3;
-  assign rst_n       = test_mode ? rst_in_n : stage4;
+  // The bypass is built from kit cells so that the raw reset has no path
+  // around the synchronizer while test_mode is 0; a synthesized mux can carry
+  // it through a consensus term.
+  INVx1_ASAP7_75t_R u_test_invert (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass_early (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (test_mode_n),
+    .B2 (stage3),
+    .Y  (rst_n_early)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (test_mode_n),
+    .B2 (stage4),
+    .Y  (rst_n)
+  );
 
 endmodule
