@@ -17,3 +17,9 @@ EQUIV_RUN = bash tools/equiv.sh
 
 # Open tools for pictures and for sign-off's own runs
 OPENROAD := openroad
+
+# Equivalence of the routed netlist with the RTL
+EQUIV_FINAL_RUN = bash tools/equiv_final.sh
+
+# KLayout merges the cells' GDS into the final layout
+KLAYOUT := klayout
