@@ -23,3 +23,6 @@ EQUIV_FINAL_RUN = bash tools/equiv_final.sh
 
 # KLayout merges the cells' GDS into the final layout
 KLAYOUT := klayout
+
+# Four-state check of the control outputs after reset
+XCHECK_RUN = bash tools/xcheck.sh
