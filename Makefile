@@ -5,6 +5,7 @@ BUILD := build/$(DESIGN)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 include tools/tools.mk
+include verify.mk
 
 RTL_LIST ?= rtl/files.f
 FUNC_SDC := constraints/$(DESIGN).func.sdc
@@ -13,6 +14,7 @@ export DESIGN_TOP := $(DESIGN)
 export PLATFORM_DIR
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(FUNC_SDC)
+export SHIFT_SDC
 
 # Top-level parameters for sizing runs, such as SYNTH_PARAMETERS=LANES=12
 SYNTH_PARAMETERS ?=
@@ -22,7 +24,8 @@ export SYNTH_PARAMETERS
 RTL_NAMES := $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_LIST) 2>/dev/null)
 RTL_SOURCES := $(foreach name,$(RTL_NAMES),$(firstword $(wildcard $(name) $(dir $(RTL_LIST))$(name)) $(name)))
 
-.PHONY: all synth floorplan place image check early cts route equiv ci clean
+.PHONY: all synth floorplan place image check early cts route final views signoff signoff-quick route-check \
+	equiv equiv-final ci clean
 .DELETE_ON_ERROR:
 all: place
 
@@ -40,12 +43,22 @@ FORCE:
 SYNTH_INPUTS := $(RTL_LIST) $(RTL_SOURCES) $(SYNTH_SCRIPT) $(FUNC_SDC) tools/tools.mk
 FLOORPLAN_INPUTS := $(BUILD)/synth.v flow/floorplan.py flow/floorplan.tcl flow/load.tcl flow/settings.tcl \
 	flow/macros.tcl flow/pins.tcl flow/pin_order.csv flow/pdn.tcl flow/scan_common.tcl flow/scan_swap.tcl $(FUNC_SDC)
-PLACE_INPUTS := $(BUILD)/floorplan.odb flow/place.tcl flow/load.tcl flow/settings.tcl flow/scan_common.tcl \
+PLACE_INPUTS := $(BUILD)/floorplan.odb flow/place.tcl flow/load.tcl flow/settings.tcl flow/flavors.tcl flow/scan_common.tcl \
 	flow/scan_stitch.tcl $(FUNC_SDC)
+
+CTS_INPUTS := $(BUILD)/place.odb flow/cts.tcl flow/corners.tcl flow/settings.tcl flow/flavors.tcl flow/repair.tcl \
+	flow/reports.tcl $(FUNC_SDC) $(SHIFT_SDC)
+ROUTE_INPUTS := $(BUILD)/cts.odb flow/route.tcl flow/corners.tcl flow/settings.tcl flow/flavors.tcl flow/repair.tcl \
+	flow/reports.tcl flow/checks.tcl $(FUNC_SDC) $(SHIFT_SDC)
+FINAL_INPUTS := $(BUILD)/route.odb flow/final.tcl flow/corners.tcl flow/settings.tcl flow/reports.tcl $(FUNC_SDC) \
+	$(SHIFT_SDC)
 
 $(eval $(call stage_hash,synth,$(SYNTH_INPUTS),$(strip $(SYNTH_RUN) $(SYNTH_PARAMETERS))))
 $(eval $(call stage_hash,floorplan,$(FLOORPLAN_INPUTS),$(PNR_RUN),$(BUILD)/synth.v))
 $(eval $(call stage_hash,place,$(PLACE_INPUTS),$(PNR_RUN),$(BUILD)/floorplan.odb))
+$(eval $(call stage_hash,cts,$(CTS_INPUTS),$(PNR_RUN),$(BUILD)/place.odb))
+$(eval $(call stage_hash,route,$(ROUTE_INPUTS),$(PNR_RUN),$(BUILD)/cts.odb))
+$(eval $(call stage_hash,final,$(FINAL_INPUTS),$(PNR_RUN) $(KLAYOUT),$(BUILD)/route.odb))
 
 # Synthesis
 synth: $(BUILD)/synth.v
@@ -94,15 +107,80 @@ early: $(BUILD)/place.odb
 equiv: $(BUILD)/synth.v
 	$(EQUIV_RUN) $(BUILD) $(RTL_LIST) $(PLATFORM_DIR)
 
-# Later stages
-cts route:
-	@echo "$@: not part of the flow yet"; exit 1
+# Equivalence of the routed netlist with the RTL, scan held off
+equiv-final: $(BUILD)/final.gds
+	$(EQUIV_FINAL_RUN) $(BUILD) $(RTL_LIST) $(PLATFORM_DIR)
+
+# Clock trees, then setup and hold repair at both corners
+cts: $(BUILD)/cts.odb
+$(BUILD)/cts.odb: $(BUILD)/cts.hash
+	$(PNR_RUN) -log $(BUILD)/logs/cts.log flow/cts.tcl > /dev/null \
+		|| { tail -20 $(BUILD)/logs/cts.log; exit 1; }
+	grep -E "^(cts|cts_tree):" $(BUILD)/logs/cts.log | grep -v " on .*from its driver"
+
+# Global and detailed routing, fill and extracted timing
+route: $(BUILD)/route.odb
+$(BUILD)/route.odb: $(BUILD)/route.hash
+	$(PNR_RUN) -log $(BUILD)/logs/route.log flow/route.tcl > /dev/null \
+		|| { tail -20 $(BUILD)/logs/route.log; exit 1; }
+	grep -E "^(route|groute|groute_repaired):" $(BUILD)/logs/route.log
+
+# Gate on the routed design's reports
+route-check: $(BUILD)/route.odb
+	python3 flow/check_route.py --reports $(BUILD)/reports --log $(BUILD)/logs/route.log \
+		--pending signoff/pending --design $(DESIGN)
+
+# Final database, netlist, parasitics and the merged GDS
+# KLayout finds the LEFs of its technology file from the DEF's folder, so the file is written for this build.
+CELL_GDS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+final: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/final.hash
+	$(PNR_RUN) -log $(BUILD)/logs/final.log flow/final.tcl > /dev/null \
+		|| { tail -20 $(BUILD)/logs/final.log; exit 1; }
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(BUILD)/klayout.lyt --reference-dir $(BUILD) --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		$(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+		$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def \
+		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(BUILD)/final.new.gds \
+		-rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+		> $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	mv $(BUILD)/final.new.gds $@
+	grep -E "ERROR|WARNING" $(BUILD)/logs/gds.log || true
+
+# Views for the parent: abstract, Liberty at three corners, netlist, parasitics, constraints and pin order
+# Each corner's Liberty is written in a session of its own, from constraints without the port drivers.
+VIEWS := $(BUILD)/views
+views: $(BUILD)/final.gds flow/views.tcl
+	mkdir -p $(VIEWS)
+	grep -v "^set_driving_cell" $(FUNC_SDC) > $(BUILD)/views_func.sdc
+	for corner in SS TT FF; do \
+		VIEW_CORNER=$$corner VIEW_SDC=$(BUILD)/views_func.sdc $(PNR_RUN) -log $(BUILD)/logs/views_$$corner.log \
+			flow/views.tcl > /dev/null || { tail -20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/final.v $(VIEWS)/$(DESIGN).v
+	for corner in SS TT FF; do cp $(BUILD)/final.spef $(VIEWS)/$(DESIGN)_$$corner.spef; done
+	cp $(FUNC_SDC) $(VIEWS)/$(DESIGN).func.sdc
+	cp $(SHIFT_SDC) $(VIEWS)/$(DESIGN).shift.sdc
+	cp flow/pin_order.csv $(VIEWS)/$(DESIGN).pins.csv
+	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
+	ls -l $(VIEWS)
+
+# Sign-off on the final DEF and GDS, and a quick timing look between layouts
+signoff: $(BUILD)/final.gds
+	signoff run signoff/$(DESIGN).toml; echo $$? > $(BUILD)/signoff.status
+	$(MAKE) own-checks
+	exit $$(cat $(BUILD)/signoff.status)
+SIGNOFF_QUICK_OUT ?= build/signoff/$(DESIGN)-quick
+signoff-quick: $(BUILD)/final.gds
+	signoff run signoff/$(DESIGN).toml --only slack,electrical --out $(SIGNOFF_QUICK_OUT)
 
 # Continuous integration
 # Each step is NAME=COMMAND; other makefiles' steps can be added to CI_STEPS.
-CI_STEPS += "place=$(MAKE) place" "check=$(MAKE) check" "early=$(MAKE) early"
+CI_STEPS += "place=$(MAKE) place" "check=$(MAKE) check" "early=$(MAKE) early" "cts=$(MAKE) cts" \
+	"route=$(MAKE) route" "route-check=$(MAKE) route-check" "equiv-final=$(MAKE) equiv-final"
 ci:
-	bash scripts/ci_steps.sh $(CI_STEPS)
+	bash scripts/ci_steps.sh $(CI_PRE) $(CI_STEPS) $(CI_POST)
 
 clean:
 	rm -rf $(BUILD)

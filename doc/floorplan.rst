@@ -11,8 +11,11 @@ in a band of its own just below the north edge.
    :width: 600
    :alt: Placed felloe_eq with the macro row along the south edge
 
-The layout is built by ``make place`` (see ``tools/README.rst`` for the tools
-behind each step). Every size below is computed by the flow from the
+The layout is built stage by stage: ``make place``, ``make cts``, ``make
+route`` and ``make final``, and ``make views`` collects what the parent needs
+(see ``tools/README.rst`` for the tools behind each step). Each stage saves
+its database under ``build/felloe_eq`` and is redone only when the content of
+its inputs changes. Every size below is computed by the flow from the
 synthesized netlist, so you only need to change a figure here when you change
 a rule in ``flow/settings.tcl``.
 
@@ -64,8 +67,12 @@ The macros stand in twelve columns of 16.72 um, 200.64 um in all, in the
 order of the data flow: the four raw-code macros (``u_raw0`` to ``u_raw3``)
 at the west end, the four context macros (``u_ctx0`` to ``u_ctx3``) in the
 middle and the eight decision macros at the east end. A slot's two decision
-macros (``u_dec2s`` low, ``u_dec2s+1`` high) are stacked in one column, so
-every column is 84 um high. Each column starts on the core's south edge.
+macros (``u_dec2s`` low, ``u_dec2s+1`` high) are stacked in one column with
+a gap of one row (0.27 um) between them, so every column is about 84 um high.
+Each column starts on the core's south edge. Without the gap the router
+reached the top pin of each lower decision macro with M4 metal that broke the
+spacing to the upper macro's supply strip, which left six markers that it
+could not remove.
 
 All pins of a macro lie on one edge, on M4. Columns are therefore placed in
 mirrored pairs: the west column of a pair is flipped (``MY``) so that its pins
@@ -174,35 +181,71 @@ supply pins. Signals are routed on M2 to M7 only.
    * - M6
      - horizontal
      - 0.288
-     - 10.8
+     - 5.4
    * - M7
      - vertical
      - 0.544
-     - 21.6
+     - 10.8
    * - M8
      - horizontal
-     - 1.6
-     - 43.2
+     - 2.0
+     - 10.8
    * - M9
      - vertical, supply pins
-     - 1.6
-     - 43.2
+     - 2.0
+     - 10.8
 
 The macros carry their supplies on M4 across their full width. The core's M5
 straps run over the macros and connect to those M4 stripes, so every macro
-gets at least three straps of each net. Cuts between M6 and M7 and between M7
+gets at least six straps of each net. Cuts between M6 and M7 and between M7
 and M8 are spaced at 0.080 um, and between M8 and M9 at 0.114 um, because
-the generated arrays break the kit's via spacing there. The static drop has
-not been analyzed yet. The limit is 3% per rail with 3 mW for each
-``fakeram_256x128`` and 2 mW for each ``fakeram_256x64``.
+the generated arrays break the kit's via spacing there.
+
+The static drop is limited to 3% per rail, with 3 mW for each
+``fakeram_256x128`` and 2 mW for each ``fakeram_256x64``. The parent feeds
+the block from above its M9 straps, not along the outline, so a drop computed
+with every strap held at the supply along its whole length would hide most of
+the block's own grid. Sign-off therefore feeds each net at points on its M9
+straps, as a bump array would: a grid of 43.2 um for each net, on every
+fourth strap and every 43.2 um along it, the ``VSS`` points half a pitch above
+the ``VDD`` points. That is 28 points a net at this outline, listed under
+``[power]`` in ``signoff/felloe_eq.toml``. If your bumps lie further apart,
+move the points there and run the drop check again.
+
+The first grid had M5 and M6 at 10.8 um, M7 at 21.6 um and 1.6 um straps on
+M8 and M9 at 43.2 um, and dropped 23.7% on ``VDD`` at 125 mW (run r04). The
+pitches in the table are the platform's on M5 and M6, and M8 and M9 are at
+their widest (2.0 um).
 
 Clocks
 ------
 
-``clk`` and ``pclk`` enter at the middle of the north edge. The clock tree is
-not built yet, so placement is timed with ideal clocks. Port budgets count
-from the mean clock arrival at the registers, as the specification's budget
-table gives them for the functional mode.
+``clk`` and ``pclk`` enter at the middle of the north edge. Placement is
+timed with ideal clocks. ``make cts`` then builds a buffer tree for each
+clock from LVT buffers (``BUFx4`` to ``BUFx16f``, with a ``BUFx24`` root),
+with the skew bounded to 25 ps, the slew at the register clock pins held to
+60 ps at SS, and the clock wires estimated on M5, which carries the upper
+levels of the tree. Sign-off allows 60 ps at TT, and a tree built without the
+slew bound left 95 clock pins over it (run r04).
+
+The SRAM clock pins are taken off the tree before it is built and hung on the
+register tree after it. Each macro goes on the leaf net whose driver is
+nearest its clock pin, on the part of ``clk`` that no clock gate stands
+behind, through a ``BUFx8`` of its own placed beside that driver, so the wire
+to the macro does not slow the edges at the leaf's registers. Left to itself, the tree builder gives the macros a tree of their own
+that is balanced apart from the registers, and hold repair at the macro inputs
+then pays for the difference.
+
+After the tree the constraints are read again with ``::clock_tree_built``
+set, so the port budgets count from the registers' mean arrival, as
+sign-off counts them. Setup and hold are then repaired with both corners
+loaded (SS for setup, FF for hold), with 10 ps of hold margin.
+
+The shift mode is loaded as a second mode beside the functional one from the
+clock tree on, at both corners, so its paths are repaired and reported too.
+One such path is the reset: with ``test_mode`` set, ``rst_n`` drives the
+register resets directly and its removal check needs about 80 ps more delay at
+SS than the wire gives.
 
 In the shift mode both clocks run at 10 ns and every port keeps 4 ns in and
 out on its own clock:
@@ -289,6 +332,73 @@ about 18% of its cells are SLVT. Setup repair in placement raises that to
 about a third, so placement then swaps every SLVT cell with more than 60 ps
 of slack for the LVT cell of the same size and repairs again without
 changing flavors. At ``LANES`` = 24 that left 25.8% SLVT cells with setup met, and 18.9% at 12.
+Setup repair after the clock tree raises the share again, so the clock tree
+stage makes the same swap whenever the share is above 28%.
+
+Routing
+-------
+
+``make route`` routes the signals on M2 to M7 and the clock nets on M4 to M7.
+Global routing must end with no overflow, or the stage stops. On the first
+routes about 2,600 gcell edges are short of tracks. The extra rounds clear
+them, and the final report is read before detailed routing (run r05):
+
+.. code-block:: text
+
+   Layer    Resource   Demand   Usage
+   M2        1247509   177747   14.3%
+   M3        1791948   354493   19.8%
+   M4        1330205   399937   30.1%
+   M5        1844709   217447   11.8%
+   M6        1279751   294459   23.0%
+   M7        1324104   179661   13.6%
+   Tightest area (147.1, 95.8) (149.3, 98.0) um: 117% of what detailed routing
+   can fill; 0.5% of the die is above 100%.
+
+The tightest spot lies over the lanes in the middle of the die, not at the
+mouths of the macro channels. Setup and hold are repaired on the global
+routes, and the kit's LEF has no antenna rules, so the antenna check only
+confirms that it finds nothing. After detailed routing the timing is repaired
+once more on extracted parasitics and the changed nets are routed again.
+Every row is then filled with the filler of its own flavor, the taps staying
+where they are, and the final timing is taken on extracted parasitics at both
+corners and in both modes.
+
+Final layout and views
+----------------------
+
+``make final`` writes ``final.odb``, ``final.def``, the netlist ``final.v``
+without taps and fill, the parasitics ``final.spef`` and the merged
+``final.gds``. The kit has one set of extraction rules, so one SPEF file
+serves every corner. The GDS holds the cells of the three flavor libraries,
+and the SRAM macros stay empty boxes, because the kit has no layout for them.
+
+``make views`` collects the hand-off in ``build/felloe_eq/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``felloe_eq.lef``
+     - abstract, every routing layer blocked over the die
+   * - ``felloe_eq_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model of each corner, written in a session of its own
+   * - ``felloe_eq.v``
+     - routed netlist
+   * - ``felloe_eq_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics, the same for every corner
+   * - ``felloe_eq.func.sdc``, ``felloe_eq.shift.sdc``
+     - constraints of each mode
+   * - ``felloe_eq.pins.csv``
+     - pin order
+   * - ``felloe_eq.gds``
+     - merged layout
+
+The timing models are written from the functional constraints without the
+``set_driving_cell`` line, because a model would otherwise count the port
+driver into every arc. With several corners loaded, a model would also take
+the slow corner's clock-to-output, so each corner is written alone.
 
 Checks
 ------
@@ -300,3 +410,13 @@ pin's edge, layer and offset, the level pass-through pins, the routing and
 supply layers, the 16 scan chains (traced net by net from ``scan_in`` to
 ``scan_out``, on the right clock, not ending on a synchronizer) and the
 ``scan_en`` buffer tree all hold.
+
+``make route-check`` reads the route stage's reports with
+``flow/check_route.py``. It fails on an unconstrained endpoint or unclocked
+register, a constraint that matches nothing in the stage's log, a macro that is
+unplaced, off the grid, outside the core or overlapping another, a supply pin
+off its net or a supply net in pieces, a net without wire or with a wiring
+fault, a marker of the router, or negative slack in either mode at either
+corner that ``signoff/pending`` does not list. ``make ci`` runs the flow
+through detailed routing, this check and the equivalence of the routed
+netlist with the RTL.

@@ -36,6 +36,8 @@ if {[llength $raw] != 4 || [llength $context] != 4 || [llength $decision] != 8} 
 }
 
 # Columns from west to east, a slot's two decision macros stacked in one column
+# The stacked pair keeps a row's gap, because the router otherwise reaches the lower macro's top pin with
+# metal that breaks the spacing to the upper macro's supply strip.
 set columns [concat [lmap name $raw {list $name}] [lmap name $context {list $name}]]
 foreach {low high} $decision {
     lappend columns [list $low $high]
@@ -68,8 +70,9 @@ foreach column $columns {
         set inst [$block findInst $name]
         place_macro -macro_name $name -location [list $x $y] -orientation $orient
         $inst setPlacementStatus FIRM
-        set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+        set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu) + $macro_stack_gap}]
     }
+    set y [expr {$y - $macro_stack_gap}]
     set row_top [expr {max($row_top, $y)}]
     set right [expr {$x + $macro_width}]
     incr column_index

@@ -1,6 +1,7 @@
 # Felloe-EQ placement
 
 source flow/load.tcl
+source flow/flavors.tcl
 read_db $build/floorplan.odb
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
@@ -18,6 +19,39 @@ global_placement -density $place_density -random_seed $place_seed -timing_driven
 # scan_en reaches every scan flop and gets its buffer tree here.
 estimate_parasitics -placement
 buffer_ports
+
+# Buffer the inputs that buffer_ports passed by
+# It leaves out the inputs under case analysis, scan_en and test_mode, and every port needs its own buffer.
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getName] in {clk pclk}} continue
+    set net [$port getNet]
+    if {$net eq "NULL"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} continue
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name [$port getName]_buffer
+    puts "place: buffer added at input [$port getName]"
+}
+
+# Keep each port's buffer through the repairs
+# The buffer on rst_n was gone by the end of placement, and sign-off then found the port on bare logic.
+set kept 0
+foreach port [$block getBTerms] {
+    if {[$port getName] in {clk pclk} || [$port getNet] eq "NULL"} continue
+    foreach iterm [[$port getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set_dont_touch [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
+            incr kept
+        }
+    }
+}
+puts "place: $kept port buffers kept from repair"
 repair_design
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
@@ -32,23 +66,7 @@ detailed_placement
 # Setup repair leaves about a third of the cells in SLVT, above the block's 28%. Cells with ample slack go
 # back to the LVT cell of the same size, and a second repair, which changes no flavor, mends what that costs.
 estimate_parasitics -placement
-set swapped 0
-foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} twin]} continue
-    set output ""
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set output [[$iterm getMTerm] getName]
-        }
-    }
-    if {$output eq ""} continue
-    set name [string map {[ \\[ ] \\]} [$inst getName]]
-    set slack [get_property [get_pins $name/$output] slack_max]
-    if {$slack eq "" || $slack < $vt_swap_slack} continue
-    $inst swapMaster [[ord::get_db] findMaster $twin]
-    incr swapped
-}
+set swapped [swap_spare_slvt $vt_swap_slack]
 puts "place: $swapped SLVT cells with over $vt_swap_slack ps of slack swapped to LVT"
 estimate_parasitics -placement
 repair_timing -setup -skip_vt_swap
@@ -76,20 +94,8 @@ foreach line [split [string trim [read $summary]] \n] {
 close $summary
 
 # Count the flavors of the logic cells
-set flavors [dict create L 0 R 0 SL 0]
-set logic 0
-foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match TAPCELL* $master] || [[$inst getMaster] isBlock]} continue
-    if {[regexp {_ASAP7_75t_([A-Z]+)$} $master -> flavor]} {
-        dict incr flavors $flavor
-        incr logic
-    }
-}
-puts "place: [llength [[ord::get_db_block] getInsts]] instances, $logic logic cells"
-dict for {flavor count} $flavors {
-    puts [format "place: %sVT %d cells, %.1f%%" $flavor $count [expr {100.0 * $count / $logic}]]
-}
+puts "place: [llength [[ord::get_db_block] getInsts]] instances"
+report_flavors place
 
 # Save
 write_db $build/place.odb

@@ -12,13 +12,21 @@ set cell_lefs [list \
     $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram_256x64.lef]
-set slow_libs {}
-foreach vt {R L SL} {
-    foreach group [list INVBUF_${vt}VT_SS_nldm_220122.lib.gz SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
-                       AO_${vt}VT_SS_nldm_211120.lib.gz OA_${vt}VT_SS_nldm_211120.lib.gz SEQ_${vt}VT_SS_nldm_220123.lib] {
-        lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_$group
+
+# Cell libraries of one corner (SS, TT or FF) in the three flavors
+proc corner_libs {corner} {
+    global platform
+    set libs {}
+    foreach vt {R L SL} {
+        foreach group [list INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
+                           AO_${vt}VT_${corner}_nldm_211120.lib.gz OA_${vt}VT_${corner}_nldm_211120.lib.gz \
+                           SEQ_${vt}VT_${corner}_nldm_220123.lib] {
+            lappend libs $platform/lib/NLDM/asap7sc7p5t_$group
+        }
     }
+    return $libs
 }
+set slow_libs [corner_libs SS]
 set macro_libs [list $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram_256x64.lib]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
 
@@ -36,6 +44,7 @@ set macro_end_halo 2.0
 set macro_channel 10.0
 set macro_joint 1.08
 set macro_top_halo 2.16
+set macro_stack_gap 0.270
 
 # Pins
 set pin_order_file flow/pin_order.csv
@@ -47,17 +56,19 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Power grid
+# The first routed layout dropped 23.7% on VDD when fed at bump points, with M5 and M6 at twice the
+# platform's pitch and thin straps on M8 and M9. Those pitches are halved and the top straps widened.
 set rail_width 0.018
 set m5_width 0.12
-set m5_pitch 10.8
+set m5_pitch 5.4
 set m6_width 0.288
-set m6_pitch 10.8
+set m6_pitch 5.4
 set m7_width 0.544
-set m7_pitch 21.6
-set m8_width 1.6
-set m8_pitch 43.2
-set m9_width 1.6
-set m9_pitch 43.2
+set m7_pitch 10.8
+set m8_width 2.0
+set m8_pitch 10.8
+set m9_width 2.0
+set m9_pitch 10.8
 
 # Routing
 set min_signal_layer M2
@@ -72,6 +83,29 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_excluded {*reset_sync*}
 
 # Placement
+set port_buffer BUFx4_ASAP7_75t_R
 set place_density 0.62
 set place_seed 1
 set vt_swap_slack 60
+
+# Clock tree
+# Clock wires are estimated on M5, which the tree's upper levels take, rather than at the platform's mixed value.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 25
+# Sign-off allows 60 ps of clock slew at TT, and the tree is built at SS, where edges are slower.
+set clock_sink_slew 60
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set hold_margin 10
+# Repair keeps 10% of the slew and load limits in hand, because sign-off's extraction reads some nets slower.
+set slew_margin 10
+set cap_margin 10
+set slvt_limit 0.28
+
+# Routing
+# Each flavor's rows take their own filler, so all three are listed.
+set fill_cells {}
+foreach flavor {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}

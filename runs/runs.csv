@@ -9,3 +9,10 @@ p06,2026-12-21,3b9ae20 + RTL working tree (LANES=24),place,20.8,0.0,20.7,not rou
 p07,2026-12-21,3b9ae20 + RTL working tree (LANES=24),place,9.6,0.0,20.7,not routed,not routed,41625
 s12b,2026-12-21,1f975e9 + RTL working tree (LANES=12),place,14.8,0.0,20.7,not routed,not routed,31882
 p08,2026-12-21,1f975e9 + RTL working tree (LANES=24),place,14.9,0.0,20.8,not routed,not routed,40424
+r01,2026-12-21,29f769a + RTL working tree (LANES=12),detailed route,not reached,not reached,not reached,0,6,not reached
+r02,2026-12-21,29f769a + RTL working tree (LANES=12),final,14.0,0.0,11.1,0,0,33803
+r03,2026-12-21,29f769a + RTL working tree (LANES=12),final (functional constraints dropped),not timed,not timed,not timed,0,0,33558
+r04,2026-12-21,29f769a + RTL working tree (LANES=12),whole sign-off,15.4,0.0,11.5,0,0,33841
+r05,2026-12-21,29f769a + RTL working tree (LANES=12),final (sign-off power and ir only),16.3,0.0,10.9,0,0,34086
+r06,2026-12-21,29f769a + RTL working tree (LANES=12),final,3.7,0.0,12.0,0,0,not recorded
+r07,2026-12-21,29f769a + RTL working tree (LANES=12),final,12.3,0.0,12.4,0,0,33901

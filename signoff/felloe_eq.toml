@@ -118,3 +118,99 @@ reason = "single-bit handshake flags from clk, each through a two-flop synchroni
 scheme = "synchroniser"
 from = ["u_apb.ctrl_req", "u_apb.reg_req"]
 reason = "single-bit request toggles from pclk, each through a two-flop synchronizer on clk"
+
+# Partial sums of the reduction
+# The RTL check pairs registers by name, and synthesis names the three-dimensional part array by index
+# triples where the RTL reader flattens it, so the accumulators behind it cannot be paired.
+[[retimed]]
+registers = ["u_reduce.*"]
+reason = "part[][][] is named by index triples in the netlist and flattened by the RTL reader; the equivalence check of the routed netlist (make equiv-final) proves the block equal to the RTL"
+
+# Control word into the core
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.ctrl_data"]
+to = ["u_apb.core_lossless"]
+reason = "held in pclk while ctrl_req is up; the core loads it on the rising edge of its synchronized copy"
+
+# Register request fields into the core
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.reg_kind", "u_apb.reg_write", "u_apb.reg_word", "u_apb.reg_block", "u_apb.reg_wdata"]
+to = ["u_apb.serve_kind", "u_apb.ctx_req_write", "u_apb.ctx_req_word", "u_apb.ctx_req_block", "u_apb.ctx_req_wdata"]
+reason = "held in pclk while reg_req is up; the core captures them on the rising edge of its synchronized copy"
+
+# Read data back to the APB side
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.serve_rdata"]
+to = ["u_apb.core_rdata"]
+reason = "held in clk until the request is served; the APB side takes it once the synchronized reg_ack is seen"
+
+# Supply feed for the drop analysis
+# The parent feeds the block through bumps above its M9 straps, staggered between the nets and 43.2 um apart
+# along each strap, so each bump is a point source on the strap below it (doc/floorplan.rst, Power grid).
+[power]
+sources.VDD = [
+    ["M9", 11.16, 23.76], ["M9", 11.16, 66.96], ["M9", 11.16, 110.16], ["M9", 11.16, 153.36],
+    ["M9", 54.36, 23.76], ["M9", 54.36, 66.96], ["M9", 54.36, 110.16], ["M9", 54.36, 153.36],
+    ["M9", 97.56, 23.76], ["M9", 97.56, 66.96], ["M9", 97.56, 110.16], ["M9", 97.56, 153.36],
+    ["M9", 140.76, 23.76], ["M9", 140.76, 66.96], ["M9", 140.76, 110.16], ["M9", 140.76, 153.36],
+    ["M9", 183.96, 23.76], ["M9", 183.96, 66.96], ["M9", 183.96, 110.16], ["M9", 183.96, 153.36],
+    ["M9", 227.16, 23.76], ["M9", 227.16, 66.96], ["M9", 227.16, 110.16], ["M9", 227.16, 153.36],
+    ["M9", 270.36, 23.76], ["M9", 270.36, 66.96], ["M9", 270.36, 110.16], ["M9", 270.36, 153.36],
+]
+sources.VSS = [
+    ["M9", 7.16, 45.36], ["M9", 7.16, 88.56], ["M9", 7.16, 131.76], ["M9", 7.16, 174.96],
+    ["M9", 50.36, 45.36], ["M9", 50.36, 88.56], ["M9", 50.36, 131.76], ["M9", 50.36, 174.96],
+    ["M9", 93.56, 45.36], ["M9", 93.56, 88.56], ["M9", 93.56, 131.76], ["M9", 93.56, 174.96],
+    ["M9", 136.76, 45.36], ["M9", 136.76, 88.56], ["M9", 136.76, 131.76], ["M9", 136.76, 174.96],
+    ["M9", 179.96, 45.36], ["M9", 179.96, 88.56], ["M9", 179.96, 131.76], ["M9", 179.96, 174.96],
+    ["M9", 223.16, 45.36], ["M9", 223.16, 88.56], ["M9", 223.16, 131.76], ["M9", 223.16, 174.96],
+    ["M9", 266.36, 45.36], ["M9", 266.36, 88.56], ["M9", 266.36, 131.76], ["M9", 266.36, 174.96],
+]
+
+# Unused upper bits of the decision beat
+[[allow]]
+what = "constant_output"
+names = ["dec_data"]
+reason = "an output beat holds 7 bits per lane in bits 7L-1 to 0, and the specification drives the bits above them at zero"
+
+# Inputs that the block does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_addr", "bp_first", "cd_first"]
+reason = "registers are word aligned, so apb_addr[1:0] are ignored; sections are framed by beat counts (10L bit-plane beats, 6L corrected beats), and bp_first and cd_first are only checked by RTL assertions, as the specification leaves framing errors undefined"
+
+# Planted faults, one for each serious review finding with a hardware fix
+[[fault]]
+patch = "tests/faults/r1_read_wait.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r2_lossless.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r3_tag_compare.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r4_bp_ready_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r5_rmw_split.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/c2_claim_given_up.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/c3_first_beat_slot.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/c4_ctrl_resend.patch"
+fails = "bench"

@@ -1,0 +1,55 @@
+# Verification and own checks, included by the Makefile
+
+.PHONY: model-test vectors-check docs bench mutants xcheck scan-shift pin-order layout-check selftest own-checks
+
+# Model spot checks
+model-test:
+	python3 model/test_model.py
+
+# Committed vectors equal a fresh run of their generator
+vectors-check:
+	rm -rf $(BUILD)/vectors
+	mkdir -p $(BUILD)/vectors
+	python3 model/gen_cases.py --out $(BUILD)/vectors > $(BUILD)/vectors.log
+	diff -r -q tests/cases $(BUILD)/vectors
+
+# Every document parses without a warning
+docs:
+	python3 scripts/check_docs.py doc/*.rst tb/README.rst tools/README.rst scripts/README.rst tests/faults/README.rst
+
+# Testbench on the RTL, with the locked limits and the design description
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/bench
+
+# Coverage and mutants
+mutants:
+	signoff run signoff/$(DESIGN).toml --only coverage,mutants -j 4 --out build/signoff/mutants
+
+# Four-state run: no control output unknown after reset
+xcheck:
+	$(XCHECK_RUN)
+
+# Scan shift through every chain of the routed netlist
+scan-shift: $(BUILD)/final.gds
+	python3 scripts/scan_shift.py --def $(BUILD)/final.def --chains $(BUILD)/scan_chains.txt
+
+# Pass-through pin order on both edges of the routed layout
+pin-order: $(BUILD)/final.gds
+	python3 scripts/check_pin_order.py --def $(BUILD)/final.def
+
+# SLVT share, utilization, signal layers and port-register clock arrivals
+layout-check: $(BUILD)/final.gds
+	python3 scripts/check_layout.py --def $(BUILD)/final.def --require-routing --require-clock-tree
+
+# The own checks, each fed a broken input
+selftest: $(BUILD)/place.odb
+	bash scripts/selftest.sh
+
+# Steps that CI runs before and after the flow's own
+CI_PRE := "model-test=$(MAKE) model-test" "vectors-check=$(MAKE) vectors-check" "docs=$(MAKE) docs" "bench=$(MAKE) bench" \
+	"mutants=$(MAKE) mutants" "xcheck=$(MAKE) xcheck"
+CI_POST := "pin-order=$(MAKE) pin-order" "layout-check=$(MAKE) layout-check" "scan-shift=$(MAKE) scan-shift" \
+	"selftest=$(MAKE) selftest"
+
+# The project's own checks beside the sign-off run
+own-checks: xcheck pin-order layout-check scan-shift
