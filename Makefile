@@ -24,7 +24,7 @@ export SYNTH_PARAMETERS
 RTL_NAMES := $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_LIST) 2>/dev/null)
 RTL_SOURCES := $(foreach name,$(RTL_NAMES),$(firstword $(wildcard $(name) $(dir $(RTL_LIST))$(name)) $(name)))
 
-.PHONY: all synth floorplan place image check early cts route final views signoff signoff-quick route-check \
+.PHONY: all synth floorplan place image image-final check early cts route final views signoff signoff-quick route-check \
 	equiv equiv-final ci clean
 .DELETE_ON_ERROR:
 all: place
@@ -93,6 +93,15 @@ doc/images/$(DESIGN)_placed.png: $(BUILD)/place.odb flow/image.tcl
 		$(OPENROAD) -exit -no_init flow/image.tcl > $(BUILD)/logs/image.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/image.log; exit 1; }
 	convert $(BUILD)/place_full.png -resize 900x -colors 32 $@
+
+# Picture of the routed layout, power nets hidden
+image-final: doc/images/$(DESIGN)_routed.png
+doc/images/$(DESIGN)_routed.png: $(BUILD)/final.gds flow/image.tcl
+	mkdir -p $(@D)
+	IMAGE_DEF=$(BUILD)/final.def IMAGE_FILE=$(BUILD)/final_full.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit -no_init flow/image.tcl > $(BUILD)/logs/image_final.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/image_final.log; exit 1; }
+	convert $(BUILD)/final_full.png -resize 900x -colors 32 $@
 
 # Floorplan and scan targets on the placed design
 check: $(BUILD)/place.odb
