@@ -48,7 +48,7 @@ selftest: $(BUILD)/place.odb
 # Steps that CI runs before and after the flow's own
 CI_PRE := "model-test=$(MAKE) model-test" "vectors-check=$(MAKE) vectors-check" "docs=$(MAKE) docs" "bench=$(MAKE) bench" \
 	"mutants=$(MAKE) mutants" "xcheck=$(MAKE) xcheck"
-CI_POST := "pin-order=$(MAKE) pin-order" "layout-check=$(MAKE) layout-check" "scan-shift=$(MAKE) scan-shift" \
+CI_POST := "equiv=$(MAKE) equiv" "pin-order=$(MAKE) pin-order" "layout-check=$(MAKE) layout-check" "scan-shift=$(MAKE) scan-shift" \
 	"selftest=$(MAKE) selftest"
 
 # The project's own checks beside the sign-off run

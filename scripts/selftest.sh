@@ -98,9 +98,10 @@ done
 if [ -n "$tree_def" ] && python3 - "$tree_def" "$work/skewed.def" <<'EOF'
 import re, sys
 text = open(sys.argv[1]).read()
-pin = r"( u_passthru.east_valid$_DFF_P_ CLK )"
 start = text.index("\nNETS")
-leaf = text.index(pin, start)
+found = re.compile(r"\( u_passthru\.east_valid\S* CLK \)").search(text, start)
+pin = found.group(0)
+leaf = found.start()
 text = text[:leaf] + text[leaf + len(pin):]
 root = re.compile(r"^    - clk \( PIN clk \)", re.M).search(text, start)
 text = text[:root.end()] + " " + pin + text[root.end():]
@@ -142,6 +143,31 @@ sed -e 's/east_valid <= 1'"'"'b0;/east_valid <= east_valid;/' -e 's/east_valid <
     rtl/eq_passthru.sv > "$work/eq_passthru.sv"
 sed "s@rtl/eq_passthru.sv@$work/eq_passthru.sv@" rtl/files.f > "$work/files.f"
 expect xcheck_valid fail "pt_out_valid is x" bash tools/xcheck.sh "$work/files.f" "$work/xcheck"
+
+# Floorplan check: one raw-code macro turned the wrong way
+sed -E 's/^(    - u_raw0\.u_macro fakeram_256x128 .*\) )FN ;/\1N ;/' "$placed_def" > "$work/macro_turned.def"
+if grep -q "u_raw0.u_macro fakeram_256x128 .*) N ;" "$work/macro_turned.def"; then
+    expect floorplan_macro fail "FAIL" python3 scripts/check_floorplan.py --def "$work/macro_turned.def" \
+        --settings flow/settings.tcl --pins flow/pin_order.csv --floorplan build/felloe_eq/floorplan.json
+else
+    broken floorplan_macro "no FN raw-code macro in $placed_def"
+fi
+
+# Route check: a negative setup slack that the pending list does not name
+reports=build/felloe_eq/reports
+if [ -f "$reports/route_summary.txt" ] && [ -f build/felloe_eq/logs/route.log ]; then
+    mkdir -p "$work/bad_reports"
+    cp "$reports"/* "$work/bad_reports/"
+    sed -i -E '0,/^setup slow: worst [-0-9.]+ ps/s//setup slow: worst -25.00 ps/' "$work/bad_reports/route_summary.txt"
+    expect route_slack fail "failed" python3 flow/check_route.py --reports "$work/bad_reports" \
+        --log build/felloe_eq/logs/route.log --pending signoff/pending --design felloe_eq
+else
+    broken route_slack "no routed reports in $reports"
+fi
+
+# Document check: a table with a short row
+printf 'Bad\n===\n\n.. list-table::\n   :header-rows: 1\n\n   * - a\n     - b\n   * - c\n' > "$work/short_row.rst"
+expect docs_table fail "FAIL" python3 scripts/check_docs.py "$work/short_row.rst"
 
 echo "failed tests: ${failures[*]:-none}"
 echo "${passed} passed, ${failed} failed"
