@@ -186,6 +186,10 @@ be driven by ``BUFx4_ASAP7_75t_R`` and every output to drive 5 fF.
 Figures
 -------
 
+The figures below come from the first whole sign-off run (r04) and the
+routed layout r07, as ``runs/runs.csv`` lists them. Figures that involve the
+SRAM macros rest on their typical-only views and are estimates.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 50
@@ -193,14 +197,18 @@ Figures
    * - Figure
      - Value
    * - Outline
-     - to be measured
+     - die 295.81 x 186.57 um, core 291.49 x 182.25 um (r04)
    * - Placed instances
-     - to be measured (about 85,000 planned)
+     - 112,716 cells without fill and taps, from 85,667 synthesized cells
+       (r04)
    * - Clock insertion delay of ``clk`` and ``pclk``
-     - to be measured
+     - ``clk`` 260 ps at SS, 192 ps at TT, 155 ps at FF; ``pclk`` 78, 57 and
+       46 ps (mean arrival at the registers, r04)
    * - Power in the workload run
-     - to be measured
+     - 124.6 mW at TT, of which 100.3 mW in the SRAM macros (r04, estimate)
    * - Static IR drop on ``VDD`` and ``VSS``
-     - to be measured (limit 3%)
+     - under 3% on ``VDD`` and 4.23% on ``VSS`` with the grid of r05, against
+       the limit of 3%; not yet met
    * - Scan chain lengths
-     - to be measured
+     - chains 0 to 14 on ``clk`` with 1,328 or 1,329 flops, chain 15 on
+       ``pclk`` with 185 flops (r07)
