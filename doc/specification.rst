@@ -539,7 +539,9 @@ Clocking and timing budgets
      - 22 ps, 8 ps
 
 Setup is met at SS (0.63 V, 100 C) and hold at SS and FF, each with 5% on-chip
-variation early and late. The SRAM macros have a typical view only and are
+variation early and late. The block is one flat level with no hardened
+partition, so there is no hierarchy to time flat, and the whole IR-drop
+budget of 3% per rail is this level's share. The SRAM macros have a typical view only and are
 derated by 10%.
 
 .. list-table::
