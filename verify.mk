@@ -39,7 +39,7 @@ pin-order: $(BUILD)/final.gds
 
 # SLVT share, utilization, signal layers and port-register clock arrivals
 layout-check: $(BUILD)/final.gds
-	python3 scripts/check_layout.py --def $(BUILD)/final.def --require-routing --require-clock-tree
+	python3 scripts/check_layout.py --def $(BUILD)/final.def --spef $(BUILD)/final.spef --require-routing --require-clock-tree
 
 # The own checks, each fed a broken input
 selftest: $(BUILD)/place.odb
