@@ -19,13 +19,13 @@ review table are in [doc/](doc/index.rst).
 
 Layout figures come from run r07 (the routed layout of commit `e3f06ef`,
 whose RTL is that of `bc7cb49`), timed by the router with extracted
-parasitics, and from r04, the first whole `signoff` run, on an earlier grid
-and clock tree of the same RTL but for the reset bypass. Bench figures come
+parasitics, from r08, the second whole `signoff` run, on that layout, and
+from r04, the first whole run, on an earlier grid and clock tree. Bench figures come
 from the sign-off bench on `bc7cb49`. `runs/runs.csv` has every run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV, 22 ps setup uncertainty | 740.7 ps | setup slack +12.3 ps (r07), +20.0 ps signed off (r04) | r07, r04 |
+| Core clock at SS (0.63 V, 100 C), 5% OCV, 22 ps setup uncertainty | 740.7 ps | met: 45 of 45 slack items in both modes at SS, TT and FF (r08); +12.3 ps by the router (r07), +20.0 ps (r04) | r08, r07, r04 |
 | Hold at SS and FF, 8 ps uncertainty | met | +32.0 ps SS, +12.4 ps FF (r07); +29.7 / +11.1 ps (r04) | r07, r04 |
 | APB clock, scan shift | 100 MHz | met in both modes; shift setup +3.75 ns, hold +11.1 ps | r04 |
 | Port budgets from the mean clock arrival | bp 330, cd 300, dec 300, pt 370 ps, APB 4 ns | met; port register skew 8.8 ps against 37 ps | r04 |
@@ -34,8 +34,8 @@ from the sign-off bench on `bc7cb49`. `runs/runs.csv` has every run.
 | Pin sides, pass-through order | west, east, north; bit i at one y | met (`check_floorplan.py`, `check_pin_order.py`) | r07 |
 | Signal routing | M1 to M7, M8 and M9 power only | no signal wire above M7 | r04 |
 | SLVT share | at most 28% | 21.3% | r07 |
-| Static IR drop per rail | at most 3% | VDD under 3%, VSS 4.23% (open) | r05 |
-| DRC, LVS, router markers | none | 0 | r04 |
+| Static IR drop per rail | at most 3% | VDD 2.04%, VSS 4.24% (open) | r08 |
+| DRC, LVS, router markers | none | 0 | r08 |
 | Sustained rate | at least 0.99 cells per lane per cycle | 1.00 | bench |
 | First output beat | at most 12 cycles after the first raw read | held by the RTL assertion in all runs | bench |
 | Size | about 85,000 placed instances, `LANES` 12 to 24 | `LANES` = 12: 85,667 synthesized cells, 112,716 placed cells | r04 |
@@ -44,26 +44,27 @@ from the sign-off bench on `bc7cb49`. `runs/runs.csv` has every run.
 
 ## Status
 
-**Not signed off.** The last whole `signoff` run (r04) ended SIGNOFF FAIL.
-Function, gate-level simulation, equivalence, size, placement, macros, grid,
-routing, DRC, LVS, power, slack in both modes at SS, TT and FF, electrical
-limits, SDC, constraints and exceptions passed there. The open items stand in
-`signoff/pending`:
+**Not signed off.** The second whole `signoff` run (r08, on layout r07)
+passed lock, design, size, bench, structure, placement, coverage, crossings,
+equiv, grid, gatesim, mutants, LVS, macros, power, electrical, parasitics,
+slack (45 of 45 items, both modes, SS, TT and FF), corners, DRC and routing.
+Its report for the rtl, clocks, sdc, constrained, exceptions, goals, faults
+and record checks had not come in when this commit was made. The open items
+stand in `signoff/pending`:
 
-- IR drop on VSS: 4.23% at the lower decision macros after the stronger grid
-  of r05 (VDD now passes). The next step is a macro grid over the decision
-  macros.
+- IR drop on VSS: 4.24% (29.7 mV) at the lower decision macros in r08, where
+  VDD passes at 2.04%. The next step is a macro grid over the decision
+  columns.
 - Clock slew at TT: 95 pins over 60 ps in r04; the tree now bounds sink slew
-  (53 ps in r07), not yet confirmed by a whole run.
-- The RTL check: 720 accumulator registers of the reduction could not be
-  paired by name; they are now listed as retimed, and the equivalence check
-  of the routed netlist passes.
+  (53 ps by the router in r07), not yet confirmed by a whole run.
+- The RTL check: in r04, 720 accumulator registers of the reduction could not
+  be paired by name; they are now listed as retimed, and the equivalence
+  check of the routed netlist passes.
 - `runs/signoff.csv` has no recorded row yet.
 
-Since r04 the reset bypass is built from kit cells, so that the raw reset no
-longer reaches the clock gates' test enables, structure allowances carry their
-reasons, and the crossings of the APB bridge are listed. A whole run on r07 is
-the next step.
+The project's own checks pass on r07: pass-through pin order, SLVT share
+(21.3%), signal layers, port-register clock arrivals, the scan shift through
+all 16 chains and the four-state reset check.
 
 **RTL freeze** is declared at commit `bc7cb49`: `LANES` = 12, every unit at
 full size. Later RTL changes need a reason from a report, a review or a
