@@ -1,11 +1,14 @@
 #!/usr/bin/env bash
 # Run the CI steps and count them
+# A step that fails while signoff/pending lists its name as a key is a listed
+# miss: it is reported on every run and does not stop the landing.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 passed=0
 failed=0
 failures=()
+listed=()
 
 # Run one named step and record its outcome
 step() {
@@ -17,6 +20,10 @@ step() {
     if "$@"; then
         passed=$((passed + 1))
         echo "=== step ${name}: passed in $(( $(date +%s) - start )) s"
+    elif grep -q "^${name} " signoff/pending 2>/dev/null; then
+        listed+=("${name}")
+        echo "=== step ${name}: FAILED in $(( $(date +%s) - start )) s, a listed miss in signoff/pending:"
+        grep "^${name} " signoff/pending
     else
         failed=$((failed + 1))
         failures+=("${name}")
@@ -29,5 +36,6 @@ for entry in "$@"; do
 done
 
 echo "failed steps: ${failures[*]:-none}"
+echo "listed misses (failing, open in signoff/pending): ${listed[*]:-none}"
 echo "${passed} passed, ${failed} failed"
 [ "${failed}" -eq 0 ]

@@ -61,6 +61,9 @@ stand in `signoff/pending`:
   be paired by name; they are now listed as retimed, and the equivalence
   check of the routed netlist passes.
 - `runs/signoff.csv` has no recorded row yet.
+- The floorplan check (`make check`) finds 145 repair and clock buffers in
+  the macro keep-outs of the placed layout. CI runs it on every landing and
+  reports it as a listed miss, because `signoff/pending` names the step.
 
 The project's own checks pass on r07: pass-through pin order, SLVT share
 (21.3%), signal layers, port-register clock arrivals, the scan shift through
@@ -94,7 +97,9 @@ It runs the model's spot checks, the bench, coverage and mutants through
 synthesis through detailed routing, the floorplan and routing checks, the
 equivalence check of the synthesized netlist, `signoff run --early` on the
 placed design and the negative tests of the project's own checks. It ends
-with a line `N passed, N failed`.
+with a line `N passed, N failed`. A step that fails while `signoff/pending`
+names it (a key without a colon) is printed as a listed miss and does not
+fail the run.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
 (each saves a database under `build/felloe_eq/` and reruns only when the
