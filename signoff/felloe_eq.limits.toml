@@ -82,3 +82,17 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cell_rate"
 min = 0.99
+
+# Outline fixed at RTL freeze: 56% starting utilization of the LANES = 12 netlist
+# (cell area 12,881.8 um2 + macros 16,853.8 um2) gives a 53,099 um2 core; with the
+# pin margins the die is about 55,200 um2, rounded to rows and sites.
+[[goal]]
+figure = "die_area_um2"
+max = 55300
+
+# Rectangle 1.6 : 1, long side west to east, within row and site rounding
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.592
+max = 1.608
