@@ -12,6 +12,9 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 # Place and route, one Tcl script a stage
 PNR_RUN = $(PNR) -exit -no_init
 
+# Repair of a routed database, by the router's own step
+export ROUTED_REPAIR_HOOK := tools/hooks/routed_repair.tcl
+
 # Equivalence of the synthesized netlist with the RTL
 EQUIV_RUN = bash tools/equiv.sh
 
