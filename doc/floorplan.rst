@@ -15,30 +15,41 @@ The layout is built stage by stage: ``make place``, ``make cts``, ``make
 route`` and ``make final``, and ``make views`` collects what the parent needs
 (see ``tools/README.rst`` for the tools behind each step). Each stage saves
 its database under ``build/felloe_eq`` and is redone only when the content of
-its inputs changes. Every size below is computed by the flow from the
-synthesized netlist, so you only need to change a figure here when you change
-a rule in ``flow/settings.tcl``.
+its inputs changes. The outline is fixed by the netlist of RTL freeze, and
+the sizes inside it are computed by the flow, so you only need to change a
+figure here when you change a rule in ``flow/settings.tcl``.
 
 Outline
 -------
 
-The core is sized for a starting utilization of 56%, counting the macros,
-from the area of the synthesized netlist before scan insertion:
+The outline is the die, pin margins included, and it is a rectangle of
+1.6 : 1. It was fixed at RTL freeze (commit ``bc7cb49``) for a starting
+utilization of 56%, counting the macros, from the area of the synthesized
+netlist before scan insertion. The core lies inside a margin of 2.16 um
+(eight rows) on every side, which holds the pins.
 
 .. code-block:: text
 
-   core area   = (cell area + macro area) / 0.56
-   core height = sqrt(core area / 1.6)
-   core width  = core area / core height
+   cell area + macro area = 12,881.8 + 16,853.8 = 29,735.6 um2
+   core area              = 29,735.6 / 0.56 = 53,099 um2
+   die height h           : (1.6 h - 4.32) x (h - 4.32) = 53,099, so h = 185.69 um
+   core height            = 185.69 - 4.32 = 181.37, up to whole rows (0.27 um): 181.44 um
+   die height             = 181.44 + 4.32 = 185.76 um
+   die width              = 1.6 x 185.76 = 297.216 um
+   core width             = 297.216 - 4.32 = 292.896 um, exactly 5,424 sites of 0.054 um
 
-``flow/floorplan.py`` rounds the width up to whole sites (0.054 um) and the
-height up to whole rows (0.270 um), and adds a margin of 2.16 um (eight rows)
-on every side for the pins. The macros take 16,853.8 um2 (eight
-``fakeram_256x128`` of 16.72 x 84 um and eight ``fakeram_256x64`` of
-16.72 x 42 um). If the core came out narrower than the macro row, the core
-would be widened to the row and the aspect ratio would give way.
+The die is 297.216 x 185.76 um (55,211 um2, 1.600 : 1) and the core
+292.896 x 181.44 um (53,143 um2), which gives 55.95% for the freeze netlist.
+``flow/floorplan.py`` holds the two freeze areas and repeats this
+arithmetic, and it prints the utilization of the netlist being built beside
+it. The macros take 16,853.8 um2 (eight ``fakeram_256x128`` of 16.72 x 84 um
+and eight ``fakeram_256x64`` of 16.72 x 42 um).
 
-.. list-table:: Outline by lane count (first syntheses)
+The first layouts sized the core, not the die, at 1.6 : 1, which made the
+die 295.81 x 186.57 um (1.586 : 1). The trial syntheses that set ``LANES``
+were sized that way:
+
+.. list-table:: Trial outlines by lane count (core at 1.6 : 1)
    :header-rows: 1
 
    * - ``LANES``
@@ -110,12 +121,14 @@ on M5 to M7. The channel width is
 
    channel = (core width - 2 x 2.0 - 12 x (16.72 + 0.054) - 5 x 1.08) / 6
 
-which gives 19.0 um at ``LANES`` = 24 and 13.3 um at 12. The narrowest core
+which gives 13.70 um in this outline. The narrowest core
 that keeps a 10 um channel is 270.7 um wide.
 
 The placement rows are cut 3.0 um beside every macro and up to 2.4 um above
 the row, so the joints, the ends and the strips above the macros hold no
-cell at all. The channels keep their rows under a soft blockage: global
+cell at all. Each strip starts at the top of its own column, so rows begin
+at 88.56 um above the single macros, which end at 86.16 um, and at 88.83 um
+above the stacked pairs, which end at 86.43 um. The channels keep their rows under a soft blockage: global
 placement leaves them to the wires, and repair can still put the buffers that
 the macros' pins need there (about five for each input, for hold). The
 endcaps at their row ends stay outside that blockage.
@@ -161,7 +174,8 @@ Power grid
 ----------
 
 The grid runs from the M1 and M2 rails to straps on M9, which are the block's
-supply pins. Signals are routed on M2 to M7 only.
+supply pins. Signals are routed on M2 to M7 only, so M8 and M9 belong to the
+grid over the whole block.
 
 .. list-table::
    :header-rows: 1
@@ -176,12 +190,12 @@ supply pins. Signals are routed on M2 to M7 only.
      - 0.54
    * - M5
      - vertical
-     - 0.12
-     - 5.4
+     - 0.12 (0.216 over the macros)
+     - 5.4 (2.7 over the macros)
    * - M6
      - horizontal
      - 0.288
-     - 5.4
+     - 5.4 (2.7 over the macros)
    * - M7
      - vertical
      - 0.544
@@ -189,33 +203,41 @@ supply pins. Signals are routed on M2 to M7 only.
    * - M8
      - horizontal
      - 2.0
-     - 10.8
+     - 8.0
    * - M9
      - vertical, supply pins
      - 2.0
-     - 10.8
+     - 8.0
 
-The macros carry their supplies on M4 across their full width. The core's M5
-straps run over the macros and connect to those M4 stripes, so every macro
-gets at least six straps of each net. Cuts between M6 and M7 and between M7
-and M8 are spaced at 0.080 um, and between M8 and M9 at 0.114 um, because
-the generated arrays break the kit's via spacing there.
+A pitch holds one strap of each net. On M8 and M9 the straps are at the
+widest that the kit allows (2.0 um) and at the closest pitch that pdngen
+accepts for that width (8.0 um), so each net covers a quarter of both
+layers.
+
+The macros carry their supplies on M4 across their full width. A grid of
+their own puts M5 and M6 straps over each macro at half the core's pitch,
+joined to the M4 stripes below and to the core's M7 above. The decision
+columns, where the macro current meets the repair and clock buffers of the
+channels, had the largest drop of the block. Cuts between M6 and M7 and
+between M7 and M8 are spaced at 0.080 um, and between M8 and M9 at
+0.114 um, because the generated arrays break the kit's via spacing there.
 
 The static drop is limited to 3% per rail, with 3 mW for each
-``fakeram_256x128`` and 2 mW for each ``fakeram_256x64``. The parent feeds
-the block from above its M9 straps, not along the outline, so a drop computed
-with every strap held at the supply along its whole length would hide most of
-the block's own grid. Sign-off therefore feeds each net at points on its M9
-straps, as a bump array would: a grid of 43.2 um for each net, on every
-fourth strap and every 43.2 um along it, the ``VSS`` points half a pitch above
-the ``VDD`` points. That is 28 points a net at this outline, listed under
-``[power]`` in ``signoff/felloe_eq.toml``. If your bumps lie further apart,
-move the points there and run the drop check again.
+``fakeram_256x128`` and 2 mW for each ``fakeram_256x64``. The drop is
+computed with the block fed as the parent feeds it, through bumps above its
+M9 straps (see the integration notes, Supply). Each net has bumps on a square
+lattice of 43.2 um, the ``VSS`` lattice half a pitch east and north of the
+``VDD`` lattice, with a ``VDD`` bump 10.8 um west and 10.8 um south of the
+block's centre. That gives 28 bumps a net. Each bump is a 16 um pad that
+feeds every M9 strap of its net under it, and ``scripts/feed_points.py``
+writes the points along those straps into ``signoff/felloe_eq.feed.toml``.
+Run it again after a change to the outline or to the M9 straps.
 
 The first grid had M5 and M6 at 10.8 um, M7 at 21.6 um and 1.6 um straps on
-M8 and M9 at 43.2 um, and dropped 23.7% on ``VDD`` at 125 mW (run r04). The
-pitches in the table are the platform's on M5 and M6, and M8 and M9 are at
-their widest (2.0 um).
+M8 and M9 at 43.2 um, and dropped 23.7% on ``VDD`` at 125 mW (run r04). With
+the platform's M5 and M6 pitches and 2.0 um straps at 10.8 um on M8 and M9,
+fed at one point a bump with the ``VSS`` bumps offset only along the
+straps, run r08 dropped 4.24% on ``VSS`` and 2.04% on ``VDD``.
 
 Clocks
 ------

@@ -18,6 +18,10 @@ END_HALO = 2.0
 CHANNEL = 10.0
 JOINT = 1.08
 
+# Areas of the RTL freeze netlist (commit bc7cb49, LANES = 12), cells before scan insertion
+FREEZE_CELL_AREA = 12881.8
+FREEZE_MACRO_AREA = 16853.8
+
 
 def lef_sizes(paths):
     sizes = {}
@@ -46,6 +50,27 @@ def snap(value, grid):
     return round(math.ceil(value / grid - 1e-9) * grid, 3)
 
 
+def outline():
+    """Core and die of the RTL freeze netlist, in um."""
+    # The outline was fixed at RTL freeze, so later netlists change only the utilization figure. The die, pin
+    # margins included, is the 1.6 : 1 rectangle. Its height solves (aspect h - 2m)(h - 2m) = core area, the
+    # core height is rounded up to whole rows, and the die width follows from the die height.
+    core_area = (FREEZE_CELL_AREA + FREEZE_MACRO_AREA) / UTILIZATION
+    margin = 2 * CORE_MARGIN
+    linear = ASPECT * margin + margin
+    die_height = (linear + math.sqrt(linear ** 2 - 4 * ASPECT * (margin ** 2 - core_area))) / (2 * ASPECT)
+    core_height = snap(die_height - margin, ROW_HEIGHT)
+    core_width = snap(max(core_area / core_height, ASPECT * (core_height + margin) - margin), SITE_WIDTH)
+
+    # Check the macro row
+    row_width = 2 * END_HALO + MACRO_COLUMNS * MACRO_WIDTH + 6 * CHANNEL + 5 * JOINT + MACRO_COLUMNS * SITE_WIDTH
+    if core_width < row_width:
+        raise SystemExit(f"floorplan: the core of {core_width:.1f} um is narrower than the macro row, {row_width:.1f} um")
+    die_width = round(core_width + margin, 3)
+    die_height = round(core_height + margin, 3)
+    return core_width, core_height, die_width, die_height, row_width
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -68,23 +93,12 @@ def main():
     macro_count = sum(count for name, count in counts.items() if name.startswith("fakeram"))
     print(f"floorplan: {cell_count} cells, {cell_area:.1f} um2; {macro_count} macros, {macro_area:.1f} um2")
 
-    # Core from the starting utilization and the aspect ratio
-    core_area = (cell_area + macro_area) / UTILIZATION
-    core_height = math.sqrt(core_area / ASPECT)
-    core_width = core_area / core_height
-
-    # Widen to the macro row where it does not fit
-    row_width = 2 * END_HALO + MACRO_COLUMNS * MACRO_WIDTH + 6 * CHANNEL + 5 * JOINT + MACRO_COLUMNS * SITE_WIDTH
-    if core_width < row_width:
-        print(f"floorplan: core widened from {core_width:.1f} to the macro row, {row_width:.1f} um")
-        core_width = row_width
-    core_width = snap(core_width, SITE_WIDTH)
-    core_height = snap(core_height, ROW_HEIGHT)
-    die_width = round(core_width + 2 * CORE_MARGIN, 3)
-    die_height = round(core_height + 2 * CORE_MARGIN, 3)
+    core_width, core_height, die_width, die_height, row_width = outline()
+    frozen = (FREEZE_CELL_AREA + FREEZE_MACRO_AREA) / (core_width * core_height)
     utilization = (cell_area + macro_area) / (core_width * core_height)
-    print(f"floorplan: die {die_width} x {die_height} um, core {core_width} x {core_height} um, "
-          f"utilization {100 * utilization:.1f}%, aspect {die_width / die_height:.3f}")
+    print(f"floorplan: die {die_width} x {die_height} um, {die_width * die_height:.0f} um2, aspect "
+          f"{die_width / die_height:.4f}; core {core_width} x {core_height} um")
+    print(f"floorplan: utilization {100 * frozen:.2f}% for the freeze netlist, {100 * utilization:.2f}% for this one")
 
     figures = {
         "cells": cell_count, "cell_area_um2": round(cell_area, 1),
@@ -92,6 +106,7 @@ def main():
         "die_width_um": die_width, "die_height_um": die_height,
         "core_width_um": core_width, "core_height_um": core_height,
         "core_margin_um": CORE_MARGIN, "utilization": round(utilization, 4),
+        "freeze_utilization": round(frozen, 4),
         "macro_row_um": round(row_width, 2),
     }
     Path(args.out_json).write_text(json.dumps(figures, indent=2) + "\n")
