@@ -10,6 +10,7 @@ from collections import defaultdict
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 MACRO_WIDTH = 16.72
+MACRO_HEIGHT = {"fakeram_256x128": 84.0, "fakeram_256x64": 42.0}
 failures = []
 
 
@@ -159,15 +160,19 @@ def main():
     check(end - 0.01 <= west_end <= end + 1.0 and end - 0.01 <= east_end <= end + 1.0,
           f"keep-out: ends {west_end:.3f} and {east_end:.3f} um, {end} um wanted")
 
-    # No logic in the joints, the ends or the strip above the row
-    row_top = max(y for _, members in columns for _, y, _ in members) + 42.0
-    row_top = max(row_top, core_bottom + 84.0)
-    keepouts = [(core_left, core_bottom, columns[0][0], row_top),
-                (columns[-1][0] + MACRO_WIDTH, core_bottom, core_right, row_top)]
-    for x, _ in columns:
-        keepouts.append((x, row_top, x + MACRO_WIDTH, row_top + float(settings["macro_top_halo"])))
+    # No logic in the joints, the ends or the strip above each column
+    # Each column's strip starts at its own top, since the single macros are lower than the stacked pairs.
+    halo = float(settings["macro_top_halo"])
+    tops = []
+    for x, members in columns:
+        tops.append(max(y + MACRO_HEIGHT[macros[name][0]] for name, y, _ in members))
+    keepouts = [(core_left, core_bottom, columns[0][0], tops[0]),
+                (columns[-1][0] + MACRO_WIDTH, core_bottom, core_right, tops[-1])]
+    for (x, _), top in zip(columns, tops):
+        keepouts.append((x, top, x + MACRO_WIDTH, top + halo))
     for index in range(1, len(columns) - 1, 2):
-        keepouts.append((columns[index][0] + MACRO_WIDTH, core_bottom, columns[index + 1][0], row_top))
+        keepouts.append((columns[index][0] + MACRO_WIDTH, core_bottom, columns[index + 1][0],
+                         max(tops[index], tops[index + 1])))
     intruders = [name for name, (master, x, y, _) in components.items()
                  if x is not None and not master.startswith(("fakeram", "TAPCELL"))
                  and any(left - 1e-3 <= x < right - 1e-3 and bottom - 1e-3 <= y < top - 1e-3
