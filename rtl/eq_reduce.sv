@@ -51,8 +51,10 @@ module eq_reduce #(
   logic busy;
 
   logic signed [4:0] contribution [BINS][LANES];
-  logic signed [PART_WIDTH-1:0] part_next [BINS][GROUPS];
-  logic signed [PART_WIDTH-1:0] part [BINS][GROUPS];
+  // partial sums indexed by bin and group as bin * GROUPS + group
+  // A one-dimensional array keeps the registers' names alike in every synthesis that the checks compare.
+  logic signed [PART_WIDTH-1:0] part_next [BINS*GROUPS];
+  logic signed [PART_WIDTH-1:0] part [BINS*GROUPS];
   logic part_valid;
   logic part_first;
   logic part_last;
@@ -109,7 +111,7 @@ module eq_reduce #(
           end
         end
       end
-      assign part_next[bin][group] = g_level[DEPTHS].node[0];
+      assign part_next[bin*GROUPS+group] = g_level[DEPTHS].node[0];
     end
   end
 
@@ -134,7 +136,7 @@ module eq_reduce #(
     for (int bin = 0; bin < BINS; bin++) begin
       total[bin] = '0;
       for (int group = 0; group < GROUPS; group++) begin
-        total[bin] = total[bin] + 18'(part[bin][group]);
+        total[bin] = total[bin] + 18'(part[bin*GROUPS+group]);
       end
     end
   end
