@@ -1,6 +1,6 @@
 # Verification and own checks, included by the Makefile
 
-.PHONY: model-test vectors-check docs bench mutants xcheck scan-shift pin-order layout-check selftest own-checks
+.PHONY: model-test vectors-check feed-check docs bench mutants xcheck scan-shift pin-order layout-check selftest own-checks
 
 # Model spot checks
 model-test:
@@ -12,6 +12,12 @@ vectors-check:
 	mkdir -p $(BUILD)/vectors
 	python3 model/gen_cases.py --out $(BUILD)/vectors > $(BUILD)/vectors.log
 	diff -r -q tests/cases $(BUILD)/vectors
+
+# Committed feed points equal a fresh run of their generator
+feed-check:
+	mkdir -p $(BUILD)
+	python3 scripts/feed_points.py --out $(BUILD)/feed.toml
+	diff -q signoff/felloe_eq.feed.toml $(BUILD)/feed.toml
 
 # Every document parses without a warning
 docs:
@@ -46,7 +52,8 @@ selftest: $(BUILD)/place.odb
 	bash scripts/selftest.sh
 
 # Steps that CI runs before and after the flow's own
-CI_PRE := "model-test=$(MAKE) model-test" "vectors-check=$(MAKE) vectors-check" "docs=$(MAKE) docs" "bench=$(MAKE) bench" \
+CI_PRE := "model-test=$(MAKE) model-test" "vectors-check=$(MAKE) vectors-check" \
+	"feed-check=$(MAKE) feed-check" "docs=$(MAKE) docs" "bench=$(MAKE) bench" \
 	"mutants=$(MAKE) mutants" "xcheck=$(MAKE) xcheck"
 CI_POST := "equiv=$(MAKE) equiv" "pin-order=$(MAKE) pin-order" "layout-check=$(MAKE) layout-check" "scan-shift=$(MAKE) scan-shift" \
 	"selftest=$(MAKE) selftest"

@@ -13,8 +13,8 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.096 -pitch $m7_pitch -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing 2.000 -pitch $m8_pitch -offset 5.000
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing 2.000 -pitch $m9_pitch -offset 5.000
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $top_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $top_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -26,9 +26,14 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.080 0.080}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macros
-# Their supplies run across them on M4, so the core's M5 straps over each macro connect them.
+# Their supplies run across them on M4. Straps of their own on M5 and M6, at half the core's pitch, carry the
+# macro current up to the core's M7, since the decision columns see the largest drop of the block.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} \
     -orient {R0 MY MX R180} -halo {0 0 0 0}
+add_pdn_stripe -grid sram -layer M5 -width $macro_m5_width -spacing 0.1 -pitch $macro_m5_pitch -offset 0.5
+add_pdn_stripe -grid sram -layer M6 -width $macro_m6_width -spacing 0.1 -pitch $macro_m6_pitch -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.080 0.080}
 
 pdngen

@@ -57,7 +57,8 @@ set tap_distance 25
 
 # Power grid
 # The first routed layout dropped 23.7% on VDD when fed at bump points, with M5 and M6 at twice the
-# platform's pitch and thin straps on M8 and M9. Those pitches are halved and the top straps widened.
+# platform's pitch and thin straps on M8 and M9. Those pitches are halved, M8 and M9 take their widest straps
+# (2.0 um) at the closest pitch that pdngen allows for them (8.0 um), and the macros get straps of their own.
 set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 5.4
@@ -66,9 +67,16 @@ set m6_pitch 5.4
 set m7_width 0.544
 set m7_pitch 10.8
 set m8_width 2.0
-set m8_pitch 10.8
+set m8_spacing 2.0
+set m8_pitch 8.0
 set m9_width 2.0
-set m9_pitch 10.8
+set m9_spacing 2.0
+set m9_pitch 8.0
+set top_offset 5.0
+set macro_m5_width 0.216
+set macro_m5_pitch 2.7
+set macro_m6_width 0.288
+set macro_m6_pitch 2.7
 
 # Routing
 set min_signal_layer M2
@@ -109,3 +117,10 @@ set fill_cells {}
 foreach flavor {R L SL} {
     lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
+
+# Routed ECO
+# The ECO repairs what is left on extracted wires with a little more hold margin than routing, since sign-off
+# extracts its own parasitics.
+set eco_rounds 2
+set eco_hold_margin 15
+set eco_setup_margin 0

@@ -1,4 +1,4 @@
-include = "signoff/felloe_eq.limits.toml"
+include = ["signoff/felloe_eq.limits.toml", "signoff/felloe_eq.feed.toml"]
 design = "design.json"
 
 # Netlist and layout from the Makefile's stages
@@ -119,13 +119,6 @@ scheme = "synchroniser"
 from = ["u_apb.ctrl_req", "u_apb.reg_req"]
 reason = "single-bit request toggles from pclk, each through a two-flop synchronizer on clk"
 
-# Partial sums of the reduction
-# The RTL check pairs registers by name, and synthesis names the three-dimensional part array by index
-# triples where the RTL reader flattens it, so the accumulators behind it cannot be paired.
-[[retimed]]
-registers = ["u_reduce.*"]
-reason = "part[][][] is named by index triples in the netlist and flattened by the RTL reader; the equivalence check of the routed netlist (make equiv-final) proves the block equal to the RTL"
-
 # Control word into the core
 [[crossing]]
 scheme = "qualified"
@@ -146,29 +139,6 @@ scheme = "qualified"
 from = ["u_apb.serve_rdata"]
 to = ["u_apb.core_rdata"]
 reason = "held in clk until the request is served; the APB side takes it once the synchronized reg_ack is seen"
-
-# Supply feed for the drop analysis
-# The parent feeds the block through bumps above its M9 straps, staggered between the nets and 43.2 um apart
-# along each strap, so each bump is a point source on the strap below it (doc/floorplan.rst, Power grid).
-[power]
-sources.VDD = [
-    ["M9", 11.16, 23.76], ["M9", 11.16, 66.96], ["M9", 11.16, 110.16], ["M9", 11.16, 153.36],
-    ["M9", 54.36, 23.76], ["M9", 54.36, 66.96], ["M9", 54.36, 110.16], ["M9", 54.36, 153.36],
-    ["M9", 97.56, 23.76], ["M9", 97.56, 66.96], ["M9", 97.56, 110.16], ["M9", 97.56, 153.36],
-    ["M9", 140.76, 23.76], ["M9", 140.76, 66.96], ["M9", 140.76, 110.16], ["M9", 140.76, 153.36],
-    ["M9", 183.96, 23.76], ["M9", 183.96, 66.96], ["M9", 183.96, 110.16], ["M9", 183.96, 153.36],
-    ["M9", 227.16, 23.76], ["M9", 227.16, 66.96], ["M9", 227.16, 110.16], ["M9", 227.16, 153.36],
-    ["M9", 270.36, 23.76], ["M9", 270.36, 66.96], ["M9", 270.36, 110.16], ["M9", 270.36, 153.36],
-]
-sources.VSS = [
-    ["M9", 7.16, 45.36], ["M9", 7.16, 88.56], ["M9", 7.16, 131.76], ["M9", 7.16, 174.96],
-    ["M9", 50.36, 45.36], ["M9", 50.36, 88.56], ["M9", 50.36, 131.76], ["M9", 50.36, 174.96],
-    ["M9", 93.56, 45.36], ["M9", 93.56, 88.56], ["M9", 93.56, 131.76], ["M9", 93.56, 174.96],
-    ["M9", 136.76, 45.36], ["M9", 136.76, 88.56], ["M9", 136.76, 131.76], ["M9", 136.76, 174.96],
-    ["M9", 179.96, 45.36], ["M9", 179.96, 88.56], ["M9", 179.96, 131.76], ["M9", 179.96, 174.96],
-    ["M9", 223.16, 45.36], ["M9", 223.16, 88.56], ["M9", 223.16, 131.76], ["M9", 223.16, 174.96],
-    ["M9", 266.36, 45.36], ["M9", 266.36, 88.56], ["M9", 266.36, 131.76], ["M9", 266.36, 174.96],
-]
 
 # Unused upper bits of the decision beat
 [[allow]]
