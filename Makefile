@@ -24,7 +24,7 @@ export SYNTH_PARAMETERS
 RTL_NAMES := $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_LIST) 2>/dev/null)
 RTL_SOURCES := $(foreach name,$(RTL_NAMES),$(firstword $(wildcard $(name) $(dir $(RTL_LIST))$(name)) $(name)))
 
-.PHONY: all synth floorplan place image image-final check early cts route final views signoff signoff-quick route-check \
+.PHONY: all synth floorplan place image image-final check early cts route eco final views signoff signoff-quick route-check \
 	equiv equiv-final ci clean
 .DELETE_ON_ERROR:
 all: place
@@ -49,8 +49,10 @@ PLACE_INPUTS := $(BUILD)/floorplan.odb flow/place.tcl flow/load.tcl flow/setting
 CTS_INPUTS := $(BUILD)/place.odb flow/cts.tcl flow/corners.tcl flow/settings.tcl flow/flavors.tcl flow/repair.tcl \
 	flow/reports.tcl $(FUNC_SDC) $(SHIFT_SDC)
 ROUTE_INPUTS := $(BUILD)/cts.odb flow/route.tcl flow/corners.tcl flow/settings.tcl flow/flavors.tcl flow/repair.tcl \
-	flow/reports.tcl flow/checks.tcl $(FUNC_SDC) $(SHIFT_SDC)
-FINAL_INPUTS := $(BUILD)/route.odb flow/final.tcl flow/corners.tcl flow/settings.tcl flow/reports.tcl $(FUNC_SDC) \
+	flow/reports.tcl flow/checks.tcl $(ROUTED_REPAIR_HOOK) $(FUNC_SDC) $(SHIFT_SDC)
+ECO_INPUTS := $(BUILD)/route.odb flow/eco.tcl flow/corners.tcl flow/settings.tcl flow/flavors.tcl flow/repair.tcl \
+	flow/reports.tcl flow/checks.tcl $(ROUTED_REPAIR_HOOK) $(FUNC_SDC) $(SHIFT_SDC)
+FINAL_INPUTS := $(BUILD)/eco.odb flow/final.tcl flow/corners.tcl flow/settings.tcl flow/reports.tcl $(FUNC_SDC) \
 	$(SHIFT_SDC)
 
 $(eval $(call stage_hash,synth,$(SYNTH_INPUTS),$(strip $(SYNTH_RUN) $(SYNTH_PARAMETERS))))
@@ -58,7 +60,8 @@ $(eval $(call stage_hash,floorplan,$(FLOORPLAN_INPUTS),$(PNR_RUN),$(BUILD)/synth
 $(eval $(call stage_hash,place,$(PLACE_INPUTS),$(PNR_RUN),$(BUILD)/floorplan.odb))
 $(eval $(call stage_hash,cts,$(CTS_INPUTS),$(PNR_RUN),$(BUILD)/place.odb))
 $(eval $(call stage_hash,route,$(ROUTE_INPUTS),$(PNR_RUN),$(BUILD)/cts.odb))
-$(eval $(call stage_hash,final,$(FINAL_INPUTS),$(PNR_RUN) $(KLAYOUT),$(BUILD)/route.odb))
+$(eval $(call stage_hash,eco,$(ECO_INPUTS),$(PNR_RUN),$(BUILD)/route.odb))
+$(eval $(call stage_hash,final,$(FINAL_INPUTS),$(PNR_RUN) $(KLAYOUT),$(BUILD)/eco.odb))
 
 # Synthesis
 synth: $(BUILD)/synth.v
@@ -138,6 +141,13 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 route-check: $(BUILD)/route.odb
 	python3 flow/check_route.py --reports $(BUILD)/reports --log $(BUILD)/logs/route.log \
 		--pending signoff/pending --design $(DESIGN)
+
+# Repair of the last violations on the routed database, on extracted wires
+eco: $(BUILD)/eco.odb
+$(BUILD)/eco.odb: $(BUILD)/eco.hash
+	$(PNR_RUN) -log $(BUILD)/logs/eco.log flow/eco.tcl > /dev/null \
+		|| { tail -20 $(BUILD)/logs/eco.log; exit 1; }
+	grep -E "^(eco|eco_before):" $(BUILD)/logs/eco.log
 
 # Final database, netlist, parasitics and the merged GDS
 # KLayout finds the LEFs of its technology file from the DEF's folder, so the file is written for this build.

@@ -2,7 +2,7 @@
 
 source flow/corners.tcl
 source flow/reports.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC_FILE)
 add_shift_mode

@@ -39,9 +39,12 @@ puts "route: antenna check found $antennas nets"
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Repair on extracted wires and route again
-set_extraction_rules_file $platform/rcx_patterns.rules
-repair_routed_timing -rounds 3 -hold_margin $hold_margin -setup_margin 0 -skip_layers \
-    -repair_args {-skip_vt_swap} -route_args [list -output_drc $reports/route_drc.rpt]
+set routed_repair_rounds 3
+set routed_hold_margin $hold_margin
+set routed_setup_margin 0
+set routed_repair_args {-skip_vt_swap}
+set routed_repair_drc $reports/route_drc.rpt
+source $::env(ROUTED_REPAIR_HOOK)
 
 # Fill every row, taps kept
 filler_placement $fill_cells
