@@ -26,14 +26,11 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.080 0.080}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macros
-# Their supplies run across them on M4. Straps of their own on M5 and M6, at half the core's pitch, carry the
-# macro current up to the core's M7, since the decision columns see the largest drop of the block.
+# Their supplies run across them on M4, so the core's M5 straps over each macro connect them. Straps of the
+# macros' own on M5 and M6 at 2.7 um lowered the drop by less than 1 mV and left V6 cut-spacing markers where
+# a core M7 strap crosses a macro's edge, so the macros take the core grid alone.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} \
     -orient {R0 MY MX R180} -halo {0 0 0 0}
-add_pdn_stripe -grid sram -layer M5 -width $macro_m5_width -spacing 0.1 -pitch $macro_m5_pitch -offset 0.5
-add_pdn_stripe -grid sram -layer M6 -width $macro_m6_width -spacing 0.1 -pitch $macro_m6_pitch -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.080 0.080}
 
 pdngen

@@ -41,7 +41,7 @@ detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 # Repair on extracted wires and route again
 set routed_repair_rounds 3
 set routed_hold_margin $hold_margin
-set routed_setup_margin 0
+set routed_setup_margin $setup_margin
 set routed_repair_args {-skip_vt_swap}
 set routed_repair_drc $reports/route_drc.rpt
 source $::env(ROUTED_REPAIR_HOOK)

@@ -58,7 +58,7 @@ set tap_distance 25
 # Power grid
 # The first routed layout dropped 23.7% on VDD when fed at bump points, with M5 and M6 at twice the
 # platform's pitch and thin straps on M8 and M9. Those pitches are halved, M8 and M9 take their widest straps
-# (2.0 um) at the closest pitch that pdngen allows for them (8.0 um), and the macros get straps of their own.
+# (2.0 um) at the closest pitch that pdngen allows for them (8.0 um).
 set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 5.4
@@ -73,10 +73,6 @@ set m9_width 2.0
 set m9_spacing 2.0
 set m9_pitch 8.0
 set top_offset 5.0
-set macro_m5_width 0.216
-set macro_m5_pitch 2.7
-set macro_m6_width 0.288
-set macro_m6_pitch 2.7
 
 # Routing
 set min_signal_layer M2
@@ -106,6 +102,8 @@ set clock_max_skew 25
 set clock_sink_slew 60
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set hold_margin 10
+# Routed repair keeps 5 ps of setup in hand for sign-off's own extraction.
+set setup_margin 5
 # Repair keeps 10% of the slew and load limits in hand, because sign-off's extraction reads some nets slower.
 set slew_margin 10
 set cap_margin 10
@@ -123,4 +121,4 @@ foreach flavor {R L SL} {
 # extracts its own parasitics.
 set eco_rounds 2
 set eco_hold_margin 15
-set eco_setup_margin 0
+set eco_setup_margin $setup_margin
