@@ -186,8 +186,10 @@ views: $(BUILD)/final.gds flow/views.tcl
 	ls -l $(VIEWS)
 
 # Sign-off on the final DEF and GDS, and a quick timing look between layouts
+# Options for the whole run, such as SIGNOFF_ARGS=--record
+SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final.gds
-	signoff run signoff/$(DESIGN).toml; echo $$? > $(BUILD)/signoff.status
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff.status
 	$(MAKE) own-checks
 	exit $$(cat $(BUILD)/signoff.status)
 SIGNOFF_QUICK_OUT ?= build/signoff/$(DESIGN)-quick

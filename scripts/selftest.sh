@@ -153,6 +153,24 @@ else
     broken floorplan_macro "no FN raw-code macro in $placed_def"
 fi
 
+# Floorplan check: one cell moved into the keep-out at the west end of the macro row
+python3 - "$placed_def" "$work/cell_in_end.def" <<'PYTHON'
+import re, sys
+moved = False
+with open(sys.argv[1]) as source, open(sys.argv[2], "w") as target:
+    for line in source:
+        if not moved and re.match(r"^    - _\d+_ \S+ \+ PLACED ", line):
+            line = re.sub(r"PLACED \( -?\d+ -?\d+ \)", "PLACED ( 2700 10260 )", line)
+            moved = True
+        target.write(line)
+PYTHON
+if grep -q "PLACED ( 2700 10260 )" "$work/cell_in_end.def"; then
+    expect floorplan_keepout fail "FAIL keep-out: 1 cells" python3 scripts/check_floorplan.py --def "$work/cell_in_end.def" \
+        --settings flow/settings.tcl --pins flow/pin_order.csv --floorplan build/felloe_eq/floorplan.json
+else
+    broken floorplan_keepout "no placed cell to move in $placed_def"
+fi
+
 # Route check: a negative setup slack that the pending list does not name
 reports=build/felloe_eq/reports
 if [ -f "$reports/route_summary.txt" ] && [ -f build/felloe_eq/logs/route.log ]; then

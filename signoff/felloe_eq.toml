@@ -1,11 +1,15 @@
 include = ["signoff/felloe_eq.limits.toml", "signoff/felloe_eq.feed.toml"]
 design = "design.json"
 
+# Build folder of the layout, such as -D layout=build/other for a second layout
+[vars]
+layout = "build/felloe_eq"
+
 # Netlist and layout from the Makefile's stages
 [files]
-synth = "build/felloe_eq/synth.v"
-def = "build/felloe_eq/final.def"
-gds = "build/felloe_eq/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Functional mode
 [[mode]]
