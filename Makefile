@@ -167,22 +167,38 @@ $(BUILD)/final.gds: $(BUILD)/final.hash
 	mv $(BUILD)/final.new.gds $@
 	grep -E "ERROR|WARNING" $(BUILD)/logs/gds.log || true
 
-# Views for the parent: abstract, Liberty at three corners, netlist, parasitics, constraints and pin order
-# Each corner's Liberty is written in a session of its own, from constraints without the port drivers.
+# Views for the parent: abstract, netlist, Liberty and parasitics at three corners, constraints of both modes,
+# pin order and scan chains, then read back as the parent reads them
+# Each corner is extracted and modelled in a session of its own, the model from constraints without the port drivers.
 VIEWS := $(BUILD)/views
-views: $(BUILD)/final.gds flow/views.tcl
-	mkdir -p $(VIEWS)
+VIEW_CORNERS := SS TT FF
+VIEW_SCRIPTS := flow/views.tcl flow/views_block.tcl flow/views_sdc.tcl flow/views_readback.tcl flow/views_pins.py \
+	flow/views_scan.py flow/views_readback.py
+views: $(BUILD)/final.gds $(VIEW_SCRIPTS)
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS) $(BUILD)/logs
 	grep -v "^set_driving_cell" $(FUNC_SDC) > $(BUILD)/views_func.sdc
-	for corner in SS TT FF; do \
+	for corner in $(VIEW_CORNERS); do \
 		VIEW_CORNER=$$corner VIEW_SDC=$(BUILD)/views_func.sdc $(PNR_RUN) -log $(BUILD)/logs/views_$$corner.log \
 			flow/views.tcl > /dev/null || { tail -20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done
-	cp $(BUILD)/final.v $(VIEWS)/$(DESIGN).v
-	for corner in SS TT FF; do cp $(BUILD)/final.spef $(VIEWS)/$(DESIGN)_$$corner.spef; done
-	cp $(FUNC_SDC) $(VIEWS)/$(DESIGN).func.sdc
-	cp $(SHIFT_SDC) $(VIEWS)/$(DESIGN).shift.sdc
-	cp flow/pin_order.csv $(VIEWS)/$(DESIGN).pins.csv
+	$(PNR_RUN) -log $(BUILD)/logs/views_block.log flow/views_block.tcl > /dev/null \
+		|| { tail -20 $(BUILD)/logs/views_block.log; exit 1; }
+	VIEW_MODE=func VIEW_SDC=$(FUNC_SDC) $(PNR_RUN) -log $(BUILD)/logs/views_sdc_func.log flow/views_sdc.tcl > /dev/null \
+		|| { tail -20 $(BUILD)/logs/views_sdc_func.log; exit 1; }
+	VIEW_MODE=shift VIEW_SDC=$(SHIFT_SDC) $(PNR_RUN) -log $(BUILD)/logs/views_sdc_shift.log flow/views_sdc.tcl > /dev/null \
+		|| { tail -20 $(BUILD)/logs/views_sdc_shift.log; exit 1; }
+	grep -h "^views:" $(foreach corner,$(VIEW_CORNERS),$(BUILD)/logs/views_$(corner).log) \
+		$(BUILD)/logs/views_block.log $(BUILD)/logs/views_sdc_func.log $(BUILD)/logs/views_sdc_shift.log
 	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
+	python3 flow/views_pins.py --lef $(VIEWS)/$(DESIGN).lef --out $(VIEWS)/$(DESIGN).pins.csv
+	python3 flow/views_scan.py --netlist $(VIEWS)/$(DESIGN).v --chains $(BUILD)/scan_chains.txt \
+		--out $(VIEWS)/$(DESIGN).scan.csv
+	python3 scripts/check_pin_order.py --lef $(VIEWS)/$(DESIGN).lef --def $(BUILD)/final.def \
+		> $(BUILD)/logs/views_pin_order.log || { cat $(BUILD)/logs/views_pin_order.log; exit 1; }
+	cat $(BUILD)/logs/views_pin_order.log
+	python3 flow/views_readback.py --views $(VIEWS) --openroad $(OPENROAD) --log-dir $(BUILD)/logs \
+		--summary $(VIEWS)/$(DESIGN).readback.log
 	ls -l $(VIEWS)
 
 # Sign-off on the final DEF and GDS, and a quick timing look between layouts

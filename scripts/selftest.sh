@@ -69,6 +69,32 @@ expect pin_file_swapped fail "order in .* differs from the layout" \
     python3 scripts/check_pin_order.py --def "$placed_def" --pins "$work/pin_order_swapped.csv"
 expect pin_missing_def fail "FAIL missing" python3 scripts/check_pin_order.py --def "$work/none.def"
 
+# Pin order: two east pins swapped, and one pin left out, in copies of the abstract
+views_lef=${VIEWS_LEF:-build/felloe_eq/views/felloe_eq.lef}
+if [ -f "$views_lef" ] && python3 - "$views_lef" "$work/pin_view_swapped.lef" "$work/pin_view_missing.lef" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+def shape(name):
+    pin = re.search(r"^  PIN " + re.escape(name) + r"\n.*?^  END " + re.escape(name) + r"\n", text, re.M | re.S)
+    rect = re.search(r"RECT [^;]*;", pin.group(0))
+    return pin.start() + rect.start(), pin.start() + rect.end()
+(a_start, a_end), (b_start, b_end) = sorted([shape("pt_out_data[7]"), shape("pt_out_data[8]")])
+swapped = text[:a_start] + text[b_start:b_end] + text[a_end:b_start] + text[a_start:a_end] + text[b_end:]
+open(sys.argv[2], "w").write(swapped)
+missing, count = re.subn(r"^  PIN pt_out_tag\[3\]\n.*?^  END pt_out_tag\[3\]\n", "", text, flags=re.M | re.S)
+assert count == 1
+open(sys.argv[3], "w").write(missing)
+EOF
+then
+    expect pin_view_swapped fail "pt_in_data/pt_out_data: the order by y differs" \
+        python3 scripts/check_pin_order.py --lef "$work/pin_view_swapped.lef"
+    expect pin_view_missing fail "pt_out_tag\[3\] is missing" \
+        python3 scripts/check_pin_order.py --lef "$work/pin_view_missing.lef"
+else
+    broken pin_view_swapped "no abstract with pt_out_data[7], [8] and pt_out_tag[3] in $views_lef"
+    broken pin_view_missing "no abstract with pt_out_data[7], [8] and pt_out_tag[3] in $views_lef"
+fi
+
 # Layout: every cell in SLVT
 sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/(_ASAP7_75t_)(R|L) /\1SL /' "$placed_def" > "$work/all_slvt.def"
 expect layout_slvt fail "FAIL SLVT" python3 scripts/check_layout.py --def "$work/all_slvt.def" --work "$work/layout"
