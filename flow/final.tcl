@@ -13,7 +13,16 @@ write_db $build/final.odb
 write_def $build/final.def
 
 # Netlist without taps and fill
-write_verilog -remove_cells [get_lib_cells {*/TAPCELL* */FILLER*}] $build/final.v
+# The physical cells have no Liberty view, so they are named by their masters.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
+            lappend physical $master
+        }
+    }
+}
+write_verilog -remove_cells $physical $build/final.v
 
 # Parasitics
 # The kit has one set of extraction rules, so the one file serves every corner.
