@@ -15,7 +15,7 @@ module felloe_eq_tb;
   localparam int MAX_RST = 4;
   localparam int MAX_WIN = 8;
   localparam int ITEM_BP = 8;
-  localparam int ITEM_CD = 10;
+  localparam int ITEM_CD = 11;
   localparam int ITEM_OUT = 4;
   localparam int ITEM_APB = 16;
   localparam int ITEM_RST = 8;
@@ -36,6 +36,7 @@ module felloe_eq_tb;
   localparam int G_RSTR = 10;
   localparam int G_APBUP = 11;
   localparam int G_LEN = 12;
+  localparam int G_DECN = 13;
 
   // ports
   logic         clk = 1'b0;
@@ -233,6 +234,7 @@ module felloe_eq_tb;
   bit cd_holding = 1'b0;
   bit cd_abort = 1'b0;
   bit cd_forced = 1'b0;
+  int cd_stall = 0;
 
   // paired starts
   bit pair_pending = 1'b0;
@@ -303,6 +305,19 @@ module felloe_eq_tb;
   function automatic bit cd_gates(int item, longint now);
     return gate_open(cdi[item * ITEM_CD + 3], cdi[item * ITEM_CD + 4], now) &&
            gate_open(cdi[item * ITEM_CD + 5], cdi[item * ITEM_CD + 6], now);
+  endfunction
+
+  // cycles to hold cd_valid low before a beat: a first beat, a beat step, a length and its growth
+  function automatic int cd_stall_before(int item, int beat);
+    logic [31:0] pattern;
+    int first;
+    int step;
+    pattern = cdi[item * ITEM_CD + 10];
+    first = int'(pattern[31:24]);
+    step = int'(pattern[23:16]);
+    if (first == 0 || step == 0 || beat < first || (beat - first) % step != 0)
+      return 0;
+    return int'(pattern[15:8]) + int'(pattern[7:0]) * ((beat - first) / step);
   endfunction
 
   function automatic bit apb_gates(int item, longint now);
@@ -508,8 +523,17 @@ module felloe_eq_tb;
     check_done(now);
   endtask
 
+  // a window may start once an output section has sent a number of beats
+  function automatic bit window_starts(logic [31:0] word, logic [31:0] count, longint now);
+    int index;
+    if (int'(word[31:24]) != G_DECN)
+      return gate_open(word, count, now);
+    index = int'(word[23:0]);
+    return out_idx > index || (out_idx == index && out_beat >= int'(count));
+  endfunction
+
   task automatic drive_windows(longint now);
-    if (!win_active && win_idx < n_win && gate_open(wini[win_idx * ITEM_WIN], wini[win_idx * ITEM_WIN + 1], now)) begin
+    if (!win_active && win_idx < n_win && window_starts(wini[win_idx * ITEM_WIN], wini[win_idx * ITEM_WIN + 1], now)) begin
       win_active = 1'b1;
       win_start = now;
       $display("[%0d] dec_ready held low (window %0d)", now, win_idx);
@@ -549,6 +573,7 @@ module felloe_eq_tb;
     cd_beat = 0;
     cd_holding = 1'b0;
     cd_forced = 1'b1;
+    cd_stall = 0;
     if (offset == 0) begin
       bp_active = 1'b1;
       bp_beat = 0;
@@ -623,6 +648,7 @@ module felloe_eq_tb;
         cd_beat = 0;
         cd_holding = 1'b0;
         cd_forced = 1'b0;
+        cd_stall = 0;
       end
     end
     if (!cd_active) begin
@@ -636,8 +662,14 @@ module felloe_eq_tb;
     drop = (cd_field(cd_idx, 1) & 1) != 0;
     base = cd_field(cd_idx, 9) * CD_BEATS;
 
-    // the last beat may wait for its own gate
-    if (!cd_holding) begin
+    // the last beat may wait for its own gate, and a stall holds a beat back
+    if (!cd_holding && cd_stall > 0) begin
+      cd_stall--;
+      cd_valid = 1'b0;
+      cd_first = 1'b0;
+      cd_drop = 1'b0;
+      cd_data = {4{$urandom}};
+    end else if (!cd_holding) begin
       if ((cd_beat == 0 && (cd_forced || $urandom_range(99) >= cd_bubble)) ||
           (cd_beat > 0 && $urandom_range(99) >= cd_bubble &&
            (cd_beat != CD_BEATS - 1 || gate_open(cdi[cd_idx * ITEM_CD + 7], cdi[cd_idx * ITEM_CD + 8], now)))) begin
@@ -668,6 +700,8 @@ module felloe_eq_tb;
         t_cdl[cd_idx] = now;
         cd_active = 1'b0;
         cd_idx++;
+      end else begin
+        cd_stall = cd_stall_before(cd_idx, cd_beat + 1);
       end
       cd_beat++;
       cd_holding = 1'b0;
