@@ -1,6 +1,6 @@
 # Verification and own checks, included by the Makefile
 
-.PHONY: model-test vectors-check feed-check docs bench mutants xcheck scan-shift pin-order layout-check selftest own-checks
+.PHONY: model-test vectors-check feed-check docs bench mutants probe xcheck scan-shift pin-order layout-check selftest own-checks
 
 # Model spot checks
 model-test:
@@ -31,6 +31,10 @@ bench:
 mutants:
 	signoff run signoff/$(DESIGN).toml --only coverage,mutants -j 4 --out build/signoff/mutants
 
+# Bench runs with the clock-gate and lane probe bound in
+probe:
+	python3 scripts/run_probe.py
+
 # Four-state run: no control output unknown after reset
 xcheck:
 	$(XCHECK_RUN)
@@ -54,9 +58,9 @@ selftest: $(BUILD)/place.odb
 # Steps that CI runs before and after the flow's own
 CI_PRE := "model-test=$(MAKE) model-test" "vectors-check=$(MAKE) vectors-check" \
 	"feed-check=$(MAKE) feed-check" "docs=$(MAKE) docs" "bench=$(MAKE) bench" \
-	"mutants=$(MAKE) mutants" "xcheck=$(MAKE) xcheck"
+	"mutants=$(MAKE) mutants" "probe=$(MAKE) probe" "xcheck=$(MAKE) xcheck"
 CI_POST := "equiv=$(MAKE) equiv" "pin-order=$(MAKE) pin-order" "layout-check=$(MAKE) layout-check" "scan-shift=$(MAKE) scan-shift" \
 	"selftest=$(MAKE) selftest"
 
 # The project's own checks beside the sign-off run
-own-checks: xcheck pin-order layout-check scan-shift
+own-checks: xcheck probe pin-order layout-check scan-shift

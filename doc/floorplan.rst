@@ -386,41 +386,24 @@ Every row is then filled with the filler of its own flavor, the taps staying
 where they are, and the final timing is taken on extracted parasitics at both
 corners and in both modes.
 
-Final layout and views
-----------------------
+Routed ECO and final layout
+---------------------------
 
-``make final`` writes ``final.odb``, ``final.def``, the netlist ``final.v``
+``make eco`` reads the routed database, extracts its parasitics and reports
+setup, hold, slew, load and fanout in both modes at both corners. If any of
+them fails, it takes the fill out, repairs on the routed database (only the
+touched nets are routed again), puts the fill back and saves ``eco.odb``;
+otherwise it saves the routed database unchanged. ``make final`` starts from
+``eco.odb`` and writes ``final.odb``, ``final.def``, the netlist ``final.v``
 without taps and fill, the parasitics ``final.spef`` and the merged
-``final.gds``. The kit has one set of extraction rules, so one SPEF file
-serves every corner. The GDS holds the cells of the three flavor libraries,
-and the SRAM macros stay empty boxes, because the kit has no layout for them.
+``final.gds``. The GDS holds the cells of the three flavor libraries, and the
+SRAM macros stay empty boxes, because the kit has no layout for them.
 
-``make views`` collects the hand-off in ``build/felloe_eq/views``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - File
-     - Content
-   * - ``felloe_eq.lef``
-     - abstract, every routing layer blocked over the die
-   * - ``felloe_eq_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing model of each corner, written in a session of its own
-   * - ``felloe_eq.v``
-     - routed netlist
-   * - ``felloe_eq_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - parasitics, the same for every corner
-   * - ``felloe_eq.func.sdc``, ``felloe_eq.shift.sdc``
-     - constraints of each mode
-   * - ``felloe_eq.pins.csv``
-     - pin order
-   * - ``felloe_eq.gds``
-     - merged layout
-
-The timing models are written from the functional constraints without the
-``set_driving_cell`` line, because a model would otherwise count the port
-driver into every arc. With several corners loaded, a model would also take
-the slow corner's clock-to-output, so each corner is written alone.
+``make views`` builds the hand-off in ``build/felloe_eq/views``, and the
+integration notes list each file with how it is made. Each corner's timing
+model and parasitics are written in a session of their own, with only that
+corner's libraries loaded. The kit's extraction rules hold one model, so the
+three parasitic files are three extractions of the same model.
 
 Checks
 ------

@@ -170,6 +170,16 @@ sed -e 's/east_valid <= 1'"'"'b0;/east_valid <= east_valid;/' -e 's/east_valid <
 sed "s@rtl/eq_passthru.sv@$work/eq_passthru.sv@" rtl/files.f > "$work/files.f"
 expect xcheck_valid fail "pt_out_valid is x" bash tools/xcheck.sh "$work/files.f" "$work/xcheck"
 
+# Probe: a lane's equalizer clock gate held open by its output valid alone
+sed -e 's/eq_valid | s1_valid | s2_valid | s3_valid | s4_valid | s5_valid | out_valid/eq_valid | s1_valid | s2_valid | s3_valid | s4_valid | s5_valid | 1'"'"'b1/' \
+    rtl/eq_lane.sv > "$work/eq_lane.sv"
+if grep -q "s5_valid | 1'b1" "$work/eq_lane.sv"; then
+    sed "s@rtl/eq_lane.sv@$work/eq_lane.sv@" rtl/files.f > "$work/files_lane.f"
+    expect probe_gate fail "run_probe: FAIL" python3 scripts/run_probe.py --files "$work/files_lane.f" --work "$work/probe"
+else
+    broken probe_gate "no equalizer gate enable found in rtl/eq_lane.sv"
+fi
+
 # Floorplan check: one raw-code macro turned the wrong way
 sed -E 's/^(    - u_raw0\.u_macro fakeram_256x128 .*\) )FN ;/\1N ;/' "$placed_def" > "$work/macro_turned.def"
 if grep -q "u_raw0.u_macro fakeram_256x128 .*) N ;" "$work/macro_turned.def"; then
