@@ -52,7 +52,8 @@ module eq_reduce #(
 
   logic signed [4:0] contribution [BINS][LANES];
   // partial sums indexed by bin and group as bin * GROUPS + group
-  // A one-dimensional array keeps the registers' names alike in every synthesis that the checks compare.
+  // A one-dimensional array, loaded word by word, keeps the registers' names alike in every synthesis that the
+  // checks compare. Loaded as a whole, the RTL reader names its bits over the whole array (part[638]).
   logic signed [PART_WIDTH-1:0] part_next [BINS*GROUPS];
   logic signed [PART_WIDTH-1:0] part [BINS*GROUPS];
   logic part_valid;
@@ -127,7 +128,9 @@ module eq_reduce #(
     if (r_valid) begin
       part_first <= r_first;
       part_last <= r_last;
-      part <= part_next;
+      for (int index = 0; index < BINS * GROUPS; index++) begin
+        part[index] <= part_next[index];
+      end
     end
   end
 
