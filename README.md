@@ -17,67 +17,51 @@ review table are in [doc/](doc/index.rst).
 
 ## Targets and results
 
-Layout figures come from run r07 (the routed layout of commit `e3f06ef`,
-whose RTL is that of `bc7cb49`), timed by the router with extracted
-parasitics, from r08, the second whole `signoff` run, on that layout, and
-from r04, the first whole run, on an earlier grid and clock tree. Bench figures come
-from the sign-off bench on `bc7cb49`. `runs/runs.csv` has every run.
+Layout figures come from run r10 (the layout of commit `001bda6`, rebuilt
+bit for bit from an empty build folder at `6144612`) and the whole `signoff`
+run on it. Bench figures come from the sign-off bench of that run.
+`runs/runs.csv` has every run and `runs/r10_closure.rst` the record of the
+closure work.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV, 22 ps setup uncertainty | 740.7 ps | met: 45 of 45 slack items in both modes at SS, TT and FF (r08); +12.3 ps by the router (r07), +20.0 ps (r04) | r08, r07, r04 |
-| Hold at SS and FF, 8 ps uncertainty | met | +32.0 ps SS, +12.4 ps FF (r07); +29.7 / +11.1 ps (r04) | r07, r04 |
-| APB clock, scan shift | 100 MHz | met in both modes; shift setup +3.75 ns, hold +11.1 ps | r04 |
-| Port budgets from the mean clock arrival | bp 330, cd 300, dec 300, pt 370 ps, APB 4 ns | met; port register skew 8.8 ps against 37 ps | r04 |
-| Clock slew at registers (TT) | 60 ps | 53.0 ps (flow's own report) | r07 |
-| Outline | 1.6 : 1, 56% starting utilization | core 291.49 x 182.25 um (1.599), 56.0% at the floorplan, 63.7% final | r04 |
-| Pin sides, pass-through order | west, east, north; bit i at one y | met (`check_floorplan.py`, `check_pin_order.py`) | r07 |
-| Signal routing | M1 to M7, M8 and M9 power only | no signal wire above M7 | r04 |
-| SLVT share | at most 28% | 21.3% | r07 |
-| Static IR drop per rail | at most 3% | VDD 2.04%, VSS 4.24% (open) | r08 |
-| DRC, LVS, router markers | none | 0 | r08 |
-| Sustained rate | at least 0.99 cells per lane per cycle | 1.00 | bench |
-| First output beat | at most 12 cycles after the first raw read | held by the RTL assertion in all runs | bench |
-| Size | about 85,000 placed instances, `LANES` 12 to 24 | `LANES` = 12: 85,667 synthesized cells, 112,716 placed cells | r04 |
-| Coverage | 90% lines and branches | 99.0% lines, 98.8% branches | r04 |
-| Mutants | 26 of 30, 14 of 20 in control | 86.7%, 75.0% | r04 |
+| Core clock at SS (0.63 V, 100 C), 5% OCV, 22 ps setup uncertainty | 740.7 ps | met: 45 of 45 slack items in both modes at SS, TT and FF; +6.4 ps at SS by the router | r10 |
+| Hold at SS and FF, 8 ps uncertainty | met | met in sign-off; +34.5 ps SS, +11.2 ps FF by the router | r10 |
+| APB clock, scan shift | 100 MHz | met in both modes | r10 |
+| Port budgets from the mean clock arrival | bp 330, cd 300, dec 300, pt 370 ps, APB 4 ns | met (slack items) | r10 |
+| Clock slew at registers (TT) | 60 ps | see Status | r10 |
+| Outline (die) | 1.6 : 1, 56% starting utilization, at most 55,300 um2 | 297.216 x 185.76 um, 55,211 um2, 1.600 : 1, 55.95% for the freeze netlist | r10 |
+| Pin sides, pass-through order | west, east, north; bit i at one y | met on the abstract and the final DEF (`check_pin_order.py`) | r10 |
+| Signal routing | M1 to M7, M8 and M9 power only | no signal wire above M7 | r10 |
+| Static IR drop per rail (bump feed of the integration notes) | at most 3% | VDD 1.17% (8.2 mV), VSS 0.86% (6.0 mV), both at `u_dec4` | r10 |
+| DRC, LVS, router markers | none | 0 | r10 |
+| Sustained rate | at least 0.99 cells per lane per cycle | 1.00 | r10 bench |
+| First output beat | at most 12 cycles after the first raw read | held by the RTL assertion in all runs | r10 bench |
+| Size | about 85,000 placed instances, `LANES` 12 to 24 | `LANES` = 12: 84,684 synthesized cells, 112,259 placed cells without fill and taps | r10 |
 
 ## Status
 
-**Not signed off.** The second whole `signoff` run (r08, on layout r07)
-passed lock, design, size, bench, structure, placement, coverage, crossings,
-equiv, grid, gatesim, mutants, LVS, macros, power, electrical, parasitics,
-slack (45 of 45 items, both modes, SS, TT and FF), corners, DRC and routing.
-Its report for the rtl, clocks, sdc, constrained, exceptions, goals, faults
-and record checks had not come in when this commit was made. The open items
-stand in `signoff/pending`:
+**Not signed off.** The whole run r10 passed every check but these:
 
-- IR drop on VSS: 4.24% (29.7 mV) at the lower decision macros in r08, where
-  VDD passes at 2.04%. The next step is a macro grid over the decision
-  columns.
-- Clock slew at TT: 95 pins over 60 ps in r04; the tree now bounds sink slew
-  (53 ps by the router in r07), not yet confirmed by a whole run.
-- The RTL check: in r04, 720 accumulator registers of the reduction could not
-  be paired by name; they are now listed as retimed, and the equivalence
-  check of the routed netlist passes.
-- `runs/signoff.csv` has no recorded row yet.
-- The floorplan check (`make check`) finds 145 repair and clock buffers in
-  the macro keep-outs of the placed layout. CI runs it on every landing and
-  reports it as a listed miss, because `signoff/pending` names the step.
+- `rtl`: 720 accumulator registers of the reduction could not be paired,
+  because the RTL reader named the partial sums over the whole array. The
+  RTL now loads them word by word (commit `b6d31a9`); a whole run on that
+  layout is to confirm it.
+- `ir` failed only on its stale pending row: both rails are met.
 
-The project's own checks pass on r07: pass-through pin order, SLVT share
-(21.3%), signal layers, port-register clock arrivals, the scan shift through
-all 16 chains and the four-state reset check.
+The open items stand in `signoff/pending`. The SRAM macros have
+typical-only timing and no layout, so figures that involve them (paths
+through them, power, IR drop) are estimates.
 
 **RTL freeze** is declared at commit `bc7cb49`: `LANES` = 12, every unit at
-full size. Later RTL changes need a reason from a report, a review or a
-failing test.
+full size. The outline is fixed by that netlist. Since then `eq_reduce` has
+changed twice, for the RTL check's register pairing only.
 
 The bench passes all twelve runs in Verilator and in the four-state
 simulator, and all eight planted faults of the design review fail at least
-one run (`tests/faults/README.rst`). Surviving mutants are listed in
-`tb/README.rst`. The SRAM macros have typical-only timing and no layout, so
-figures that involve them (paths through them, power, IR drop) are estimates.
+one run (`tests/faults/README.rst`). A probe bound into the bench checks the
+clock gates and the lanes' control from inside (`make probe`). Surviving
+mutants are listed in `tb/README.rst`.
 
 ## Building and testing
 
@@ -92,8 +76,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's spot checks, the bench, coverage and mutants through
-`signoff run --only`, the four-state reset check, the flow at full size from
+It runs the model's spot checks, the vector and feed point generators
+against their committed output, the bench, coverage and mutants through
+`signoff run --only`, the bench with the probe, the four-state reset check, the flow at full size from
 synthesis through detailed routing, the floorplan and routing checks, the
 equivalence check of the synthesized netlist, `signoff run --early` on the
 placed design and the negative tests of the project's own checks. It ends
@@ -101,11 +86,13 @@ with a line `N passed, N failed`. A step that fails while `signoff/pending`
 names it (a key without a colon) is printed as a listed miss and does not
 fail the run.
 
-Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
-(each saves a database under `build/felloe_eq/` and reruns only when the
-content of its inputs changes), `make views` (GDS, LEF, Liberty at SS, TT and
-FF, netlist, SPEF, SDC of each mode, pin order) and `make signoff` (the whole
-sign-off run with the own checks).
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`,
+`final` (each saves a database under `build/felloe_eq/` and reruns only when
+the content of its inputs changes), `make views` (GDS, abstract LEF, Liberty
+and SPEF at SS, TT and FF, netlist, SDC of each mode, pin order and scan
+chain files, read back as the parent reads them) and `make signoff` (the
+whole sign-off run with the own checks; `make signoff SIGNOFF_ARGS=--record`
+records its figures in `runs/signoff.csv`).
 
 ## Layout of the repository
 
