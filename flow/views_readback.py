@@ -109,8 +109,11 @@ def main():
             problems.append(f"{path.name} sources another file: {sourced[0].strip()}")
         if "/opt" in text:
             problems.append(f"{path.name} names a path under /opt")
-        if not sourced and "/opt" not in text:
-            note(f"{path.name}: no source line, no path under /opt")
+        corner_libraries = sorted(set(re.findall(r"-library\s+(\S+)", text)))
+        if corner_libraries:
+            problems.append(f"{path.name} names the library of one corner: {corner_libraries[0]}")
+        if not sourced and "/opt" not in text and not corner_libraries:
+            note(f"{path.name}: no source line, no path under /opt, no corner's library")
 
     # Clock insertion that each timing model gives
     for corner in CORNERS:

@@ -27,4 +27,15 @@ foreach corner {SS TT FF} {
 # reference pin, and no helper script is needed to read the file.
 read_sdc $::env(VIEW_SDC)
 write_sdc $views/$design.$mode.sdc
+
+# Name the port drivers by cell alone
+# The writer names the first corner's library in each set_driving_cell, which a session of another corner
+# cannot resolve.
+set handle [open $views/$design.$mode.sdc]
+set text [read $handle]
+close $handle
+regsub -all {set_driving_cell -library \S+ } $text {set_driving_cell } text
+set handle [open $views/$design.$mode.sdc w]
+puts -nonewline $handle $text
+close $handle
 puts "views: wrote $design.$mode.sdc"
