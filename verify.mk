@@ -1,6 +1,6 @@
 # Verification and own checks, included by the Makefile
 
-.PHONY: model-test vectors-check feed-check docs bench mutants probe xcheck scan-shift pin-order layout-check selftest own-checks
+.PHONY: model-test vectors-check feed-check docs bench mutants probe xcheck scan-shift passthru-report pin-order layout-check selftest own-checks
 
 # Model spot checks
 model-test:
@@ -42,6 +42,15 @@ xcheck:
 # Scan shift through every chain of the routed netlist
 scan-shift: $(BUILD)/final.gds
 	python3 scripts/scan_shift.py --def $(BUILD)/final.def --chains $(BUILD)/scan_chains.txt
+
+# Places of the pass-through stages and the slack of its three segments at SS and FF, on the views
+passthru-report: $(BUILD)/views/$(DESIGN).lef
+	for corner in SS FF; do \
+		PASSTHRU_CORNER=$$corner PASSTHRU_VIEWS=$(BUILD)/views PASSTHRU_DEF=$(BUILD)/final.def \
+			$(OPENROAD) -exit -no_init scripts/passthru_report.tcl > $(BUILD)/logs/passthru_$$corner.log 2>&1 \
+			|| { tail -5 $(BUILD)/logs/passthru_$$corner.log; exit 1; }; \
+		grep "^passthru:" $(BUILD)/logs/passthru_$$corner.log; \
+	done
 
 # Pass-through pin order on both edges of the routed layout
 pin-order: $(BUILD)/final.gds

@@ -3,13 +3,13 @@ Integration notes
 
 ``felloe_eq`` is delivered as one flat ASAP7 hard macro that contains 16
 single-port SRAM macros and runs its core at 1.35 GHz. The outline is a
-rectangle of 295.866 x 186.570 um with its origin at the lower left corner
+rectangle of 297.216 x 185.760 um with its origin at the lower left corner
 and its long side running from west to east. The bit-plane input and the
 pass-through input are on the west edge, the decisions, the corrected data
 and the pass-through output on the east edge, and APB, clocks, resets and
 scan on the north edge. The south edge has no pin. Ports and registers are
 described in :doc:`interface`, and the outline and pin placement in
-:doc:`floorplan`. The figures below are those of layout r07.
+:doc:`floorplan`. The figures below are those of layout r10.
 
 Pins
 ----
@@ -58,9 +58,29 @@ Pass-through bus
 
 The 256-bit hard-read bus, with its valid and its 15-bit tag, crosses the
 outline from ``pt_in_*`` on the west edge to ``pt_out_*`` on the east edge.
-It passes two register stages on ``clk``, the first next to the west edge and
-the second next to the east edge, with one cycle for the crossing. A value
-therefore leaves exactly two ``clk`` cycles after it enters, unchanged. The
+It passes two register stages on ``clk``. A value therefore leaves exactly
+two ``clk`` cycles after it enters, unchanged. The placer sets both stages
+in the east half of the crossing (layout r10):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - From the west edge
+     - From the east edge
+   * - 1 (``west_*``)
+     - 272
+     - 189.3 to 268.5 um
+     - 28.7 to 107.9 um
+   * - 2 (``east_*``)
+     - 272
+     - 202.5 to 290.0 um
+     - 7.2 to 94.8 um
+
+So the input segment carries the bus about 190 um or more inside the block
+before its first register. Each segment meets its budget at SS and FF; the
+run record of the release gives the slacks. The
 bus has no handshake and no other connection inside the block. A core reset
 (``rst_n``) clears ``pt_out_valid`` and the valid bits of both stages. The
 data and tag registers have no reset and keep passing values through.
@@ -108,12 +128,12 @@ or a word held until a synchronized handshake, inside the block.
      - 740.7 ps (1.35 GHz) in the functional mode, 10 ns in the shift mode
      - 22 ps, 8 ps
      - north, x = 136.428 um
-     - 225 to 310 ps, 169 to 236 ps, 137 to 195 ps
+     - 231 to 314 ps, 173 to 240 ps, 140 to 199 ps
    * - ``pclk``
      - 10 ns (100 MHz) in both modes
      - 22 ps, 8 ps
      - north, x = 136.716 um
-     - 73 to 79 ps, 56 to 61 ps, 47 to 51 ps
+     - 71 to 77 ps, 54 to 59 ps, 45 to 50 ps
 
 The clock tree path is the shortest and longest insertion delay of the
 timing model at the smallest input slew, with the 5% on-chip variation of the
@@ -436,10 +456,9 @@ the same name for ``fakeram_256x128`` and ``fakeram_256x64``.
 Figures
 -------
 
-The figures below come from the first whole sign-off run (r04), the routed
-layout r07 and the second whole sign-off run (r08) on that layout. Figures
-that involve the SRAM macros rest on their typical-only views and are
-estimates.
+The figures below come from layout r10 and the whole sign-off run on it.
+Figures that involve the SRAM macros rest on their typical-only views and
+are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -448,17 +467,17 @@ estimates.
    * - Figure
      - Value
    * - Outline
-     - die 295.866 x 186.570 um, core 291.546 x 182.250 um (r07)
+     - die 297.216 x 185.760 um, core 292.896 x 181.440 um
    * - Placed instances
-     - 112,716 cells without fill and taps, from 85,667 synthesized cells
-       (r04)
+     - 112,259 cells without fill and taps, from 84,684 synthesized cells
    * - Clock insertion delay of ``clk`` and ``pclk``
-     - see Clocks (timing models of r07)
+     - see Clocks (timing models of r10)
    * - Power in the workload run
-     - 124.6 mW at TT, of which 100.3 mW in the SRAM macros (r04, estimate)
+     - 85.7 mW at TT, of which 60.3 mW in the SRAM macros (estimate)
    * - Static IR drop on ``VDD`` and ``VSS``
-     - 2.04% on ``VDD`` and 4.24% on ``VSS`` (r08), against the limit of
-       3%; ``VSS`` not yet met
+     - 1.17% (8.2 mV) on ``VDD`` and 0.86% (6.0 mV) on ``VSS``, both worst
+       at ``u_dec4``, against the limit of 3%, with the bump feed of Supply
+       and 3 mW or 2 mW added for each SRAM macro
    * - Scan chain lengths
      - chains 0 to 14 on ``clk`` with 1,328 or 1,329 flops, chain 15 on
-       ``pclk`` with 185 flops (r07)
+       ``pclk`` with 185 flops

@@ -593,9 +593,11 @@ Pass-through bus
 ~~~~~~~~~~~~~~~~
 
 ``pt_in_data[255:0]``, ``pt_in_valid`` and ``pt_in_tag[14:0]`` pass through two
-register stages to ``pt_out_*``, two cycles later and unchanged. The first
-stage lies next to the west edge and the second next to the east edge, with
-one cycle for the crossing. Bit i enters and leaves at the same y on both
+register stages to ``pt_out_*``, two cycles later and unchanged. Each of the
+three segments (input to the first stage, first to second stage, second
+stage to output) has one cycle less the port budget where it meets a port.
+The placer sets the stages along the crossing, and the integration notes give
+where they stand in the layout. Bit i enters and leaves at the same y on both
 edges.
 
 Design
