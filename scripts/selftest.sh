@@ -71,6 +71,29 @@ expect pin_missing_def fail "FAIL missing" python3 scripts/check_pin_order.py --
 
 # Pin order: two east pins swapped, and one pin left out, in copies of the abstract
 views_lef=${VIEWS_LEF:-build/felloe_eq/views/felloe_eq.lef}
+if [ ! -f "$views_lef" ]; then
+    # Write a plain abstract of the placed DEF's pins where no views are built, as in CI
+    echo "=== no abstract at $views_lef: writing one from the pins of $placed_def"
+    python3 - "$placed_def" "$work/abstract.lef" <<'ABSTRACT'
+import re, sys
+text = open(sys.argv[1]).read()
+units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+die = [float(value) / units for value in re.search(r"^DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text, re.M).groups()]
+pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+lines = ["MACRO felloe_eq", "  ORIGIN 0 0 ;", f"  SIZE {die[2]:.3f} BY {die[3]:.3f} ;"]
+for name, body in re.findall(r"^\s*- (\S+) \+ NET \S+(.*?);", pins, re.M | re.S):
+    port = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N", body)
+    if not port or "USE POWER" in body or "USE GROUND" in body:
+        continue
+    layer, x0, y0, x1, y1, x, y = port.groups()
+    box = [(int(x) + int(x0)) / units, (int(y) + int(y0)) / units, (int(x) + int(x1)) / units, (int(y) + int(y1)) / units]
+    lines += [f"  PIN {name}", "    PORT", f"      LAYER {layer} ;", "      RECT " + " ".join(f"{v:.3f}" for v in box) + " ;",
+              "    END", f"  END {name}"]
+lines.append("END felloe_eq")
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
+ABSTRACT
+    views_lef="$work/abstract.lef"
+fi
 if [ -f "$views_lef" ] && python3 - "$views_lef" "$work/pin_view_swapped.lef" "$work/pin_view_missing.lef" <<'EOF'
 import re, sys
 text = open(sys.argv[1]).read()
