@@ -14,3 +14,4 @@ testbench or connect the block.
    floorplan
    integration
    design_review
+   release

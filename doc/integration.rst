@@ -469,11 +469,14 @@ are estimates.
    * - Outline
      - die 297.216 x 185.760 um, core 292.896 x 181.440 um
    * - Placed instances
-     - 112,259 cells without fill and taps, from 84,684 synthesized cells
+     - 116,074 logic cells without fill and taps, from 85,135 synthesized
+       cells
    * - Clock insertion delay of ``clk`` and ``pclk``
      - see Clocks (timing models of r10)
    * - Power in the workload run
-     - 85.7 mW at TT, of which 60.3 mW in the SRAM macros (estimate)
+     - 125.7 mW at TT, of which 100.3 mW in the SRAM macros: 60.3 mW from
+       their typical views and the 3 mW or 2 mW that the analysis adds to each
+       (estimate)
    * - Static IR drop on ``VDD`` and ``VSS``
      - 1.17% (8.2 mV) on ``VDD`` and 0.86% (6.0 mV) on ``VSS``, both worst
        at ``u_dec4``, against the limit of 3%, with the bump feed of Supply

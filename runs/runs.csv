@@ -19,3 +19,4 @@ r07,2026-12-21,29f769a + RTL working tree (LANES=12),final,12.3,0.0,12.4,0,0,339
 r08,2026-12-21,e3f06ef (layout r07; RTL bc7cb49),whole sign-off (partial report),met (45 of 45 slack items),0.0,met,0,0,33901
 r09,2026-12-21,132093f,final (sign-off rtl and ir started; stopped),0.4,0.0,10.1,0,96,33841
 r10,2026-12-21,001bda6,final,6.4,0.0,11.2,0,0,34197
+r11,2026-12-21,729043d,whole sign-off (make signoff from a clean checkout; 4 checks timed out),met (45 of 45 slack items),0.0,met,0,0,34197

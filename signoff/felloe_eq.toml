@@ -1,6 +1,11 @@
 include = ["signoff/felloe_eq.limits.toml", "signoff/felloe_eq.feed.toml"]
 design = "design.json"
 
+# Time-outs of every tool, three times the default
+# The constraint audit behind the clocks, sdc, constrained and exceptions checks times each of the 1,210
+# ports alone, which took more than the default hour at SS in run r11.
+patience = 3
+
 # Build folder of the layout, such as -D layout=build/other for a second layout
 [vars]
 layout = "build/felloe_eq"

@@ -17,51 +17,65 @@ review table are in [doc/](doc/index.rst).
 
 ## Targets and results
 
-Layout figures come from run r10 (the layout of commit `001bda6`, rebuilt
-bit for bit from an empty build folder at `6144612`) and the whole `signoff`
-run on it. Bench figures come from the sign-off bench of that run.
-`runs/runs.csv` has every run and `runs/r10_closure.rst` the record of the
-closure work.
+Figures come from run r11: `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit `729043d` into an empty build folder, which rebuilt the
+layout from synthesis to GDS (its final DEF is bit-identical to that of run
+r10) and ran the whole `signoff` command and the own checks on it.
+`runs/runs.csv` has every run, `runs/r10_closure.rst` the closure work and
+`doc/release.rst` the release.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV, 22 ps setup uncertainty | 740.7 ps | met: 45 of 45 slack items in both modes at SS, TT and FF; +6.4 ps at SS by the router | r10 |
-| Hold at SS and FF, 8 ps uncertainty | met | met in sign-off; +34.5 ps SS, +11.2 ps FF by the router | r10 |
-| APB clock, scan shift | 100 MHz | met in both modes | r10 |
-| Port budgets from the mean clock arrival | bp 330, cd 300, dec 300, pt 370 ps, APB 4 ns | met (slack items) | r10 |
-| Clock slew at registers (TT) | 60 ps | see Status | r10 |
-| Outline (die) | 1.6 : 1, 56% starting utilization, at most 55,300 um2 | 297.216 x 185.76 um, 55,211 um2, 1.600 : 1, 55.95% for the freeze netlist | r10 |
-| Pin sides, pass-through order | west, east, north; bit i at one y | met on the abstract and the final DEF (`check_pin_order.py`) | r10 |
-| Signal routing | M1 to M7, M8 and M9 power only | no signal wire above M7 | r10 |
-| Static IR drop per rail (bump feed of the integration notes) | at most 3% | VDD 1.17% (8.2 mV), VSS 0.86% (6.0 mV), both at `u_dec4` | r10 |
-| DRC, LVS, router markers | none | 0 | r10 |
-| Sustained rate | at least 0.99 cells per lane per cycle | 1.00 | r10 bench |
-| First output beat | at most 12 cycles after the first raw read | held by the RTL assertion in all runs | r10 bench |
-| Size | about 85,000 placed instances, `LANES` 12 to 24 | `LANES` = 12: 84,684 synthesized cells, 112,259 placed cells without fill and taps | r10 |
+| Core clock at SS (0.63 V, 100 C), 5% OCV, 22 ps setup uncertainty | 740.7 ps | met: 45 of 45 slack items in both modes at SS, TT and FF; +6.4 ps at SS by the router | r11 |
+| Hold at SS and FF, 8 ps uncertainty | met | met in sign-off; +34.5 ps SS, +11.2 ps FF by the router | r11 |
+| APB clock, scan shift | 100 MHz | met in both modes | r11 |
+| Port budgets from the mean clock arrival | bp 330, cd 300, dec 300, pt 370 ps, APB 4 ns | met | r11 |
+| Clock slew at registers (TT) | 60 ps | 56.7 ps at most (timing data of r10); the clocks check timed out in r11 | r10, r11 |
+| Outline (die) | 1.6 : 1, 56% starting utilization, at most 55,300 um2 | 297.216 x 185.76 um, 55,211 um2, 1.600 : 1, 55.95% for the freeze netlist | r11 |
+| Pin sides, pass-through order | west, east, north; bit i at one y | met on the abstract and the final DEF (`check_pin_order.py`) | r10 views |
+| Signal routing | M1 to M7, M8 and M9 power only | no signal wire above M7 | r11 |
+| Static IR drop per rail (bump feed of the integration notes) | at most 3% | VDD 1.17% (8.2 mV), VSS 0.86% (6.0 mV), both at `u_dec4` | r11 |
+| DRC, LVS, router markers | none | 0 | r11 |
+| Sustained rate | at least 0.99 cells per lane per cycle | 1.00 | r11 bench |
+| First output beat | at most 12 cycles after the first raw read | held by the RTL assertion in all runs | r11 bench |
+| Size | about 85,000 placed instances, `LANES` 12 to 24 | `LANES` = 12: 85,135 synthesized cells, 116,074 logic cells placed (with clock, repair and port buffers) | r11 |
+| Coverage, mutants | the specification's bars | met (coverage 3 of 3, mutants 2 of 2) | r11 |
 
 ## Status
 
-**Not signed off.** The whole run r10 passed every check but these:
+**Not signed off.** Run r11 (`make signoff` from a clean checkout of
+`729043d`) ended `SIGNOFF FAIL` with 25 checks passed and four errors: the
+clocks, sdc, constrained and exceptions checks share one constraint audit,
+which times the 1,210 ports one at a time, and it had not finished at SS
+after the default hour. Every other check passed, among them slack (45 of
+45), rtl (7 of 7), ir, drc, lvs, routing, electrical, gatesim, equiv,
+crossings, mutants, faults (8 of 8) and goals (die area, die aspect, cell
+rate). The configuration now sets `patience = 3`; a whole run with it takes
+about two and a half hours and was not made yet. `runs/r11_release_signoff.rst`
+has the verdicts. The release bars (`signoff run --release`) were not run,
+for the same reason, and would fail on those four checks.
 
-- `rtl`: 720 accumulator registers of the reduction could not be paired,
-  because the RTL reader named the partial sums over the whole array. The
-  RTL now loads them word by word (commit `b6d31a9`); a whole run on that
-  layout is to confirm it.
-- `ir` failed only on its stale pending row: both rails are met.
+The own checks of `make signoff` passed on r11 (probe, pin order, layout
+figures, scan shift, four-state reset check).
 
-The open items stand in `signoff/pending`. The SRAM macros have
-typical-only timing and no layout, so figures that involve them (paths
-through them, power, IR drop) are estimates.
+The SRAM macros have typical-only timing and no layout, so figures that
+involve them (paths through them, power, IR drop) are estimates.
 
 **RTL freeze** is declared at commit `bc7cb49`: `LANES` = 12, every unit at
 full size. The outline is fixed by that netlist. Since then `eq_reduce` has
-changed twice, for the RTL check's register pairing only.
+changed twice, for the RTL check's register pairing only, with the same
+function.
 
 The bench passes all twelve runs in Verilator and in the four-state
 simulator, and all eight planted faults of the design review fail at least
 one run (`tests/faults/README.rst`). A probe bound into the bench checks the
 clock gates and the lanes' control from inside (`make probe`). Surviving
 mutants are listed in `tb/README.rst`.
+
+Known weaknesses, not sign-off items: the placer sets both pass-through
+stages in the east half of the crossing, so the bus runs about 190 um inside
+the block before its first register (met with +35.6 ps of setup at SS, see
+`doc/release.rst`); two mutants remain that no test of this RTL reaches.
 
 ## Building and testing
 
