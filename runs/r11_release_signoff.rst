@@ -93,3 +93,49 @@ Figures recorded
    felloe_eq,setup_slack_ns,0.014565
    felloe_eq,synth_cells,85135
    felloe_eq,wire_length_um,952413
+
+Pass-through bus
+----------------
+
+``make views`` and ``make passthru-report`` ran on the database of r10, whose final
+DEF is bit-identical to r11's. The pin order on the abstract and the final DEF:
+
+.. code-block:: text
+
+   check_pin_order: lef build/felloe_eq/views/felloe_eq.lef: 1210 signal pins, 297.216 x 185.760 um, manufacturing grid 0.001 um
+   check_pin_order: def build/felloe_eq/final.def: 1210 signal pins, 297.216 x 185.760 um, manufacturing grid 0.001 um
+   view     bus                      listed  west  east   level   layer  max dy  order   file
+   lef      pt_in_valid/pt_out_valid      1     1     1       1       1   0.000   same agrees
+   lef      pt_in_tag/pt_out_tag         15    15    15      15      15   0.000   same agrees
+   lef      pt_in_data/pt_out_data      256   256   256     256     256   0.000   same agrees
+   lef      whole bus                         272   272                           same
+   def      pt_in_valid/pt_out_valid      1     1     1       1       1   0.000   same agrees
+   def      pt_in_tag/pt_out_tag         15    15    15      15      15   0.000   same agrees
+   def      pt_in_data/pt_out_data      256   256   256     256     256   0.000   same agrees
+   def      whole bus                         272   272                           same
+   lef/def  every signal pin           1210 compared, 1210 at the same place and on the same layer: same
+   check_pin_order: PASS
+
+Where the two register stages stand, and the worst slack of the three
+segments at SS and FF with the hand-off parasitics and constraints:
+
+.. code-block:: text
+
+   passthru: west stage, 272 registers, x from 189.27 to 268.49 um, 189.27 um from the west edge, 28.73 um from the east edge
+   passthru: east stage, 272 registers, x from 202.45 to 289.98 um, 202.45 um from the west edge, 7.24 um from the east edge
+   passthru: SS input to stage 1 setup slack 35.6 ps
+   passthru: SS input to stage 1 hold slack 49.8 ps
+   passthru: SS stage 1 to stage 2 setup slack 472.5 ps
+   passthru: SS stage 1 to stage 2 hold slack 59.1 ps
+   passthru: SS stage 2 to output setup slack 147.7 ps
+   passthru: SS stage 2 to output hold slack 87.2 ps
+   passthru: FF input to stage 1 setup slack 161.2 ps
+   passthru: FF input to stage 1 hold slack 27.8 ps
+   passthru: FF stage 1 to stage 2 setup slack 602.8 ps
+   passthru: FF stage 1 to stage 2 hold slack 18.2 ps
+   passthru: FF stage 2 to output setup slack 233.7 ps
+   passthru: FF stage 2 to output hold slack 47.7 ps
+
+The placer set both stages in the east half of the crossing, so the input
+segment carries the bus about 190 um inside the block before its first
+register; it still meets its budget with 35.6 ps at SS.
