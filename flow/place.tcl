@@ -8,6 +8,34 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
+# Fence the pass-through stages to their edges
+# Left to itself the placer set both stages in the east half of the crossing. An inclusive region at each
+# edge, over the band of the bus's pins, holds each stage next to its pins and leaves the region open to
+# other cells.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set band_bottom [expr {[$core yMax] - round($passthru_band * $dbu)}]
+set fence [expr {round($passthru_fence * $dbu)}]
+foreach {stage x0 x1} [list west [$core xMin] [expr {[$core xMin] + $fence}] \
+                            east [expr {[$core xMax] - $fence}] [$core xMax]] {
+    set region [odb::dbRegion_create $block passthru_$stage]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $band_bottom $x1 [$core yMax]
+    set group [odb::dbGroup_create $region passthru_$stage]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match "u_passthru.${stage}_*" [$inst getName]]} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    if {$count != 272} {
+        error "place: $count registers in the $stage pass-through stage, 272 expected"
+    }
+    puts "place: $count registers of the $stage pass-through stage fenced"
+}
+
 # First placement, for the chain order
 global_placement -density $place_density -random_seed $place_seed
 source flow/scan_stitch.tcl

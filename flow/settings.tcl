@@ -89,6 +89,9 @@ set scan_excluded {*reset_sync*}
 # Placement
 set port_buffer BUFx4_ASAP7_75t_R
 set place_density 0.62
+# Pass-through stages: fence width at each edge and depth of the pin band below the core's top, in um
+set passthru_fence 20.0
+set passthru_band 27.6
 set place_seed 1
 set vt_swap_slack 60
 
