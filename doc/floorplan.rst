@@ -170,6 +170,12 @@ The pass-through band starts 1 um below the top edge and holds
 same y. The band is 26 um deep. The other side pins start 3 um below it and
 end about 70 um below the top edge, well above the macro row.
 
+The two register stages of the pass-through bus are fenced next to their
+pins. ``flow/place.tcl`` gives each stage an inclusive region 20 um wide at
+its edge and 27.6 um deep below the core's top, which covers the pin band;
+other cells may still use it. Without the regions the placer set both stages
+in the east half of the crossing (layout r11).
+
 Power grid
 ----------
 

@@ -59,8 +59,9 @@ Pass-through bus
 The 256-bit hard-read bus, with its valid and its 15-bit tag, crosses the
 outline from ``pt_in_*`` on the west edge to ``pt_out_*`` on the east edge.
 It passes two register stages on ``clk``. A value therefore leaves exactly
-two ``clk`` cycles after it enters, unchanged. The placer sets both stages
-in the east half of the crossing (layout r10):
+two ``clk`` cycles after it enters, unchanged. Each stage is held next to its
+edge by a placement region 20 um wide over the band of the bus's pins
+(layout r12):
 
 .. list-table::
    :header-rows: 1
@@ -71,16 +72,16 @@ in the east half of the crossing (layout r10):
      - From the east edge
    * - 1 (``west_*``)
      - 272
-     - 189.3 to 268.5 um
-     - 28.7 to 107.9 um
+     - 12.9 to 20.8 um
+     - 276.4 to 284.4 um
    * - 2 (``east_*``)
      - 272
-     - 202.5 to 290.0 um
-     - 7.2 to 94.8 um
+     - 275.1 to 283.4 um
+     - 13.8 to 22.1 um
 
-So the input segment carries the bus about 190 um or more inside the block
-before its first register. Each segment meets its budget at SS and FF; the
-run record of the release gives the slacks. The
+Each segment meets its budget at SS and FF (``runs/r12_passthru_fence.rst``).
+Release 1.0 was made from layout r11, which had no regions and both stages
+in the east half of the crossing; its release record gives those places. The
 bus has no handshake and no other connection inside the block. A core reset
 (``rst_n``) clears ``pt_out_valid`` and the valid bits of both stages. The
 data and tag registers have no reset and keep passing values through.

@@ -596,8 +596,9 @@ Pass-through bus
 register stages to ``pt_out_*``, two cycles later and unchanged. Each of the
 three segments (input to the first stage, first to second stage, second
 stage to output) has one cycle less the port budget where it meets a port.
-The placer sets the stages along the crossing, and the integration notes give
-where they stand in the layout. Bit i enters and leaves at the same y on both
+The first stage is placed next to the west edge and the second next to the
+east edge, each inside a region 20 um wide over the band of the bus's pins,
+so the crossing between them has a cycle of its own. Bit i enters and leaves at the same y on both
 edges.
 
 Design

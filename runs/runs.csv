@@ -20,3 +20,4 @@ r08,2026-12-21,e3f06ef (layout r07; RTL bc7cb49),whole sign-off (partial report)
 r09,2026-12-21,132093f,final (sign-off rtl and ir started; stopped),0.4,0.0,10.1,0,96,33841
 r10,2026-12-21,001bda6,final,6.4,0.0,11.2,0,0,34197
 r11,2026-12-21,729043d,whole sign-off (make signoff from a clean checkout; 4 checks timed out),met (45 of 45 slack items),0.0,met,0,0,34197
+r12,2026-12-21,eb85d07,final (router and own checks; no sign-off run),16.8,0.0,10.8,0,0,34140

@@ -72,10 +72,14 @@ one run (`tests/faults/README.rst`). A probe bound into the bench checks the
 clock gates and the lanes' control from inside (`make probe`). Surviving
 mutants are listed in `tb/README.rst`.
 
-Known weaknesses, not sign-off items: the placer sets both pass-through
-stages in the east half of the crossing, so the bus runs about 190 um inside
-the block before its first register (met with +35.6 ps of setup at SS, see
-`doc/release.rst`); two mutants remain that no test of this RTL reaches.
+**After the release**, commit `eb85d07` fences the two pass-through stages
+next to their edges (in r11 the placer had set both in the east half of the
+crossing). Its layout r12 routed with +16.8 ps of setup and +10.8 ps of hold
+by the router, no marker, and passed the own checks, but no `signoff` run
+has been made on it (`runs/r12_passthru_fence.rst`). The flow at `main`
+builds r12; release 1.0 (tag `v1.0`) is r11.
+
+Two mutants remain that no test of this RTL reaches (`tb/README.rst`).
 
 ## Building and testing
 
