@@ -21,3 +21,4 @@ r09,2026-12-21,132093f,final (sign-off rtl and ir started; stopped),0.4,0.0,10.1
 r10,2026-12-21,001bda6,final,6.4,0.0,11.2,0,0,34197
 r11,2026-12-21,729043d,whole sign-off (make signoff from a clean checkout; 4 checks timed out),met (45 of 45 slack items),0.0,met,0,0,34197
 r12,2026-12-21,eb85d07,final (router and own checks; no sign-off run),16.8,0.0,10.8,0,0,34140
+r13,2026-12-21,9dc3701,whole sign-off (make signoff from a clean checkout; SIGNOFF PASS),23.0,0.0,10.6,0,0,34140
