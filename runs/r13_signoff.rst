@@ -7,8 +7,8 @@ layout as r12 (the fenced pass-through stages of ``eb85d07``) and has an
 empty ``signoff/pending``, with ``patience = 3`` in the configuration. The
 flow rebuilt the layout from synthesis to GDS in 15 minutes (20:27 to
 20:42, 8 threads); its final DEF is bit-identical to r12's (the same MD5).
-The ``signoff`` command then ran from 20:42 to about 22:16, and the own
-checks after it.
+The ``signoff`` command then ran from 20:42 to about 22:14, and the own
+checks after it until 22:19.
 
 Verdicts
 --------
@@ -52,8 +52,67 @@ Verdicts
    SIGNOFF PASS felloe_eq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
 The constraint audit that timed out in r11 ran at SS in the functional
-mode from 21:14 and finished within the tripled time-out; clocks, sdc,
+mode from 21:14 and finished about 58 minutes later, inside the tripled
+time-out; clocks, sdc,
 constrained and exceptions passed with it.
+
+Release bars
+------------
+
+``signoff run signoff/felloe_eq.toml --release`` then ran in the same
+checkout on the same build, from 22:19 to 23:35, with ``runs/signoff.csv``
+as r13's record check had written it (the file committed with this record).
+With ``--release`` nothing may stand open, and the record check compares the
+run's figures with that file:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 76 s
+   PASS  size         2 of 2 items passed, 92 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 108 s
+   PASS  structure    7 of 7 items passed, 121 s
+   PASS  placement    4 of 4 items passed, 178 s
+   PASS  grid         7 of 7 items passed, 302 s
+   PASS  coverage     3 of 3 items passed, 308 s
+   PASS  crossings    9 of 9 items passed, 318 s
+   PASS  equiv        6 of 6 items passed, 412 s
+   PASS  gatesim      24 of 24 items passed, 698 s
+   PASS  mutants      2 of 2 items passed, 889 s
+   PASS  macros       11 of 11 items passed, 974 s
+   PASS  lvs          7 of 7 items passed, 1092 s
+   PASS  electrical   13 of 13 items passed, 1466 s
+   PASS  parasitics   3 of 3 items passed, 1466 s
+   PASS  slack        45 of 45 items passed, 1473 s
+   PASS  corners      11 of 11 items passed, 1474 s
+   PASS  drc          3 of 3 items passed, 1641 s
+   PASS  power        4 of 4 items passed, 1744 s
+   PASS  ir           2 of 2 items passed, 2181 s
+   PASS  routing      6 of 6 items passed, 2466 s
+   PASS  rtl          7 of 7 items passed, 2643 s
+   PASS  exceptions   3 of 3 items passed, 4301 s
+   PASS  constrained  19 of 19 items passed, 4302 s
+   PASS  clocks       16 of 16 items passed, 4302 s
+   PASS  sdc          21 of 21 items passed, 4303 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 184 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS felloe_eq: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The record check's items, as the command wrote them to its report:
+
+.. code-block:: text
+
+   listed               0 figures are not in runs/signoff.csv (--record writes them)
+   measured             0 recorded figures were not measured
+   setup_slack_ns       0.022986, recorded as 0.022986 (within 0.0148)
+   hold_slack_ns        0.010644, recorded as 0.010644 (within 0.0148)
+   power_mw             126.57, recorded as 126.57 (within 2.53)
+   die_area_um2         55211, recorded as 55211 (within 1.1e+03)
 
 Own checks
 ----------

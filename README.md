@@ -17,49 +17,48 @@ review table are in [doc/](doc/index.rst).
 
 ## Targets and results
 
-Figures come from run r11: `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of commit `729043d` into an empty build folder, which rebuilt the
-layout from synthesis to GDS (its final DEF is bit-identical to that of run
-r10) and ran the whole `signoff` command and the own checks on it.
-`runs/runs.csv` has every run, `runs/r10_closure.rst` the closure work and
+Figures come from run r13: `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit `9dc3701` into an empty build folder, which rebuilt the
+layout from synthesis to GDS and ran the whole `signoff` command and the own
+checks on it. It ended `SIGNOFF PASS`. `runs/r13_signoff.rst` has the run,
+`runs/runs.csv` every run, `runs/r10_closure.rst` the closure work and
 `doc/release.rst` the release.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV, 22 ps setup uncertainty | 740.7 ps | met: 45 of 45 slack items in both modes at SS, TT and FF; +6.4 ps at SS by the router | r11 |
-| Hold at SS and FF, 8 ps uncertainty | met | met in sign-off; +34.5 ps SS, +11.2 ps FF by the router | r11 |
-| APB clock, scan shift | 100 MHz | met in both modes | r11 |
-| Port budgets from the mean clock arrival | bp 330, cd 300, dec 300, pt 370 ps, APB 4 ns | met | r11 |
-| Clock slew at registers (TT) | 60 ps | 56.7 ps at most (timing data of r10); the clocks check timed out in r11 | r10, r11 |
-| Outline (die) | 1.6 : 1, 56% starting utilization, at most 55,300 um2 | 297.216 x 185.76 um, 55,211 um2, 1.600 : 1, 55.95% for the freeze netlist | r11 |
-| Pin sides, pass-through order | west, east, north; bit i at one y | met on the abstract and the final DEF (`check_pin_order.py`) | r10 views |
-| Signal routing | M1 to M7, M8 and M9 power only | no signal wire above M7 | r11 |
-| Static IR drop per rail (bump feed of the integration notes) | at most 3% | VDD 1.17% (8.2 mV), VSS 0.86% (6.0 mV), both at `u_dec4` | r11 |
-| DRC, LVS, router markers | none | 0 | r11 |
-| Sustained rate | at least 0.99 cells per lane per cycle | 1.00 | r11 bench |
-| First output beat | at most 12 cycles after the first raw read | held by the RTL assertion in all runs | r11 bench |
-| Size | about 85,000 placed instances, `LANES` 12 to 24 | `LANES` = 12: 85,135 synthesized cells, 116,074 logic cells placed (with clock, repair and port buffers) | r11 |
-| Coverage, mutants | the specification's bars | met (coverage 3 of 3, mutants 2 of 2) | r11 |
+| Core clock at SS (0.63 V, 100 C), 5% OCV, 22 ps setup uncertainty | 740.7 ps | met: 45 of 45 slack items in both modes at SS, TT and FF; worst setup +23.0 ps at SS | r13 |
+| Hold at SS and FF, 8 ps uncertainty | met | met: worst +33.1 ps at SS, +10.6 ps at FF | r13 |
+| APB clock, scan shift | 100 MHz | met in both modes | r13 |
+| Port budgets from the mean clock arrival | bp 330, cd 300, dec 300, pt 370 ps, APB 4 ns | met; port registers within 8.2 ps of the mean arrival at SS | r13 |
+| Clock slew at registers (TT) | 60 ps | 30.7 ps at most | r13 |
+| Outline (die) | 1.6 : 1, 56% starting utilization, at most 55,300 um2 | 297.216 x 185.76 um, 55,211 um2, 1.600 : 1, 55.95% for the freeze netlist | r13 |
+| Pin sides, pass-through order | west, east, north; bit i at one y | met on the abstract and the final DEF (`check_pin_order.py`) | r13 views |
+| Signal routing | M1 to M7, M8 and M9 power only | no signal wire above M7 | r13 |
+| Static IR drop per rail (bump feed of the integration notes) | at most 3% | VDD 1.17% (8.2 mV) at `u_dec4`, VSS 0.92% (6.4 mV) at the east edge | r13 |
+| DRC, LVS, router markers | none | 0 | r13 |
+| Sustained rate | at least 0.99 cells per lane per cycle | 1.00 | r13 bench |
+| First output beat | at most 12 cycles after the first raw read | held by the RTL assertion in all runs | r13 bench |
+| Size | about 85,000 placed instances, `LANES` 12 to 24 | `LANES` = 12: 85,135 synthesized cells, 114,188 cells placed (with clock, repair and port buffers, without taps and fill) | r13 |
+| Coverage, mutants | the specification's bars | met: lines 99.0%, branches 99.2%, mutants 90% (control 75%) | r13 |
 
 ## Status
 
-**Not signed off.** Run r11 (`make signoff` from a clean checkout of
-`729043d`) ended `SIGNOFF FAIL` with 25 checks passed and four errors: the
-clocks, sdc, constrained and exceptions checks share one constraint audit,
-which times the 1,210 ports one at a time, and it had not finished at SS
-after the default hour. Every other check passed, among them slack (45 of
-45), rtl (7 of 7), ir, drc, lvs, routing, electrical, gatesim, equiv,
-crossings, mutants, faults (8 of 8) and goals (die area, die aspect, cell
-rate). The configuration now sets `patience = 3`; a whole run with it takes
-about two and a half hours and was not made yet. `runs/r11_release_signoff.rst`
-has the verdicts. The release bars (`signoff run --release`) were not run,
-for the same reason, and would fail on those four checks.
+**Signed off.** Run r13 (`make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of `9dc3701`) ended `SIGNOFF PASS` with 29 checks passed and five
+not applicable (frozen, antenna, rebuilt, levels, record), and the own checks
+of `make signoff` passed after it (four-state reset check, probe runs,
+pass-through pin order, layout figures, scan shift). `signoff/pending` is
+empty. The release bars (`signoff run signoff/felloe_eq.toml --release`) on
+the same build then ended `SIGNOFF PASS` with 30 passed, the record check
+among them comparing the run's figures with `runs/signoff.csv`. Release 1.1
+(tag `v1.1`) is this layout; `doc/release.rst` is its record.
 
-The own checks of `make signoff` passed on r11 (probe, pin order, layout
-figures, scan shift, four-state reset check).
-
-The SRAM macros have typical-only timing and no layout, so figures that
-involve them (paths through them, power, IR drop) are estimates.
+Open, and said so in the run record: the SRAM macros have typical-only
+timing and no layout, so figures that involve them (paths through them,
+power, IR drop) are estimates; the rtl check compares 854 of 62,820 points
+by 20,000 random cycles rather than by proof; the DRC deck ran on 114 of
+the die's 570 windows, which the command draws; two mutants remain that no
+test of this RTL reaches (`tb/README.rst`).
 
 **RTL freeze** is declared at commit `bc7cb49`: `LANES` = 12, every unit at
 full size. The outline is fixed by that netlist. Since then `eq_reduce` has
@@ -69,17 +68,11 @@ function.
 The bench passes all twelve runs in Verilator and in the four-state
 simulator, and all eight planted faults of the design review fail at least
 one run (`tests/faults/README.rst`). A probe bound into the bench checks the
-clock gates and the lanes' control from inside (`make probe`). Surviving
-mutants are listed in `tb/README.rst`.
+clock gates and the lanes' control from inside (`make probe`).
 
-**After the release**, commit `eb85d07` fences the two pass-through stages
-next to their edges (in r11 the placer had set both in the east half of the
-crossing). Its layout r12 routed with +16.8 ps of setup and +10.8 ps of hold
-by the router, no marker, and passed the own checks, but no `signoff` run
-has been made on it (`runs/r12_passthru_fence.rst`). The flow at `main`
-builds r12; release 1.0 (tag `v1.0`) is r11.
-
-Two mutants remain that no test of this RTL reaches (`tb/README.rst`).
+Release 1.0 (tag `v1.0`, layout r11) was not signed off: its whole run
+stopped four checks on a time-out. Layout r13 differs from it by the fenced
+pass-through stages of `eb85d07` (`runs/r12_passthru_fence.rst`).
 
 ## Building and testing
 
