@@ -25,7 +25,7 @@ RTL_NAMES := $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_LIST) 2>/dev/null)
 RTL_SOURCES := $(foreach name,$(RTL_NAMES),$(firstword $(wildcard $(name) $(dir $(RTL_LIST))$(name)) $(name)))
 
 .PHONY: all synth floorplan place image image-final check early cts route eco final views signoff signoff-quick route-check \
-	equiv equiv-final ci clean
+	hold-report equiv equiv-final ci clean
 .DELETE_ON_ERROR:
 all: place
 
@@ -136,6 +136,16 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 	$(PNR_RUN) -log $(BUILD)/logs/route.log flow/route.tcl > /dev/null \
 		|| { tail -20 $(BUILD)/logs/route.log; exit 1; }
 	grep -E "^(route|groute|groute_repaired):" $(BUILD)/logs/route.log
+
+# Hold repair report on a routed database: hold buffers by end pin, scan links by clock branch, terms of the
+# hold check at FF
+HOLD_REPORT_DB ?= final
+HOLD_REPORT_DIR ?= $(BUILD)/reports/hold
+hold-report:
+	mkdir -p $(BUILD)/logs
+	HOLD_REPORT_DB=$(HOLD_REPORT_DB) HOLD_REPORT_DIR=$(HOLD_REPORT_DIR) $(PNR_RUN) -log $(BUILD)/logs/hold_report.log \
+		flow/hold_report.tcl > /dev/null || { tail -20 $(BUILD)/logs/hold_report.log; exit 1; }
+	cat $(HOLD_REPORT_DIR)/hold_report.txt
 
 # Gate on the routed design's reports
 route-check: $(BUILD)/route.odb
