@@ -47,7 +47,7 @@ PLACE_INPUTS := $(BUILD)/floorplan.odb flow/place.tcl flow/load.tcl flow/setting
 	flow/scan_stitch.tcl $(FUNC_SDC)
 
 CTS_INPUTS := $(BUILD)/place.odb flow/cts.tcl flow/corners.tcl flow/settings.tcl flow/flavors.tcl flow/repair.tcl \
-	flow/reports.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	flow/reports.tcl flow/scan_common.tcl flow/scan_order.tcl $(FUNC_SDC) $(SHIFT_SDC)
 ROUTE_INPUTS := $(BUILD)/cts.odb flow/route.tcl flow/corners.tcl flow/settings.tcl flow/flavors.tcl flow/repair.tcl \
 	flow/reports.tcl flow/checks.tcl $(ROUTED_REPAIR_HOOK) $(FUNC_SDC) $(SHIFT_SDC)
 ECO_INPUTS := $(BUILD)/route.odb flow/eco.tcl flow/corners.tcl flow/settings.tcl flow/flavors.tcl flow/repair.tcl \

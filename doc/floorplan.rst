@@ -267,7 +267,25 @@ then pays for the difference.
 After the tree the constraints are read again with ``::clock_tree_built``
 set, so the port budgets count from the registers' mean arrival, as
 sign-off counts them. Setup and hold are then repaired with both corners
-loaded (SS for setup, FF for hold), with 10 ps of hold margin.
+loaded (SS for setup, FF for hold).
+
+Hold repair aims 3 ps above the 8 ps hold uncertainty, at the clock tree,
+on the global routes and after detailed routing. The figure comes from this
+block's own runs. In r13 the worst FF hold read +0.7 ps at the clock tree,
+-16.0 ps on the first global routes (the routed clock nets part later than
+their estimate), +10.0 ps after repair on the global routes, +10.8 ps on
+the detailed routes and +10.6 ps in sign-off. Hold repair on the global
+routes is therefore within 1 ps of the routed and signed-off figures, and a
+small margin covers that. The 10 ps used up to release 1.1 padded every
+end that was within it, and the FF sample of the hold report
+(``runs/r13_hold_report.rst``) found buffered scan links left with 20 to
+34 ps.
+
+Hold repair takes the kit's delay cells (``HB1xp67`` to ``HB4xp67``, RVT)
+from the clock tree on. The dont-use list bars every sub-unit drive, which
+left ``BUFx2`` and ``BUFx4`` as the only hold buffers, so that a long hold
+took chains of up to eight of them. The delay cells are unbarred only in
+the stages that repair hold.
 
 The shift mode is loaded as a second mode beside the functional one from the
 clock tree on, at both corners, so its paths are repaired and reported too.
@@ -308,13 +326,30 @@ the same drive and threshold, with its scan enable on ``scan_en``. The
 reset synchronizers stay plain: their first two stages have an asynchronous
 clear and no scan twin, and the two stages after them are found by what they
 sample. After a first global placement the flops are sorted along bands
-20 rows high, west to east and back, and cut into 16 chains: chains 0 to 14
-share the ``clk`` flops equally and chain 15 takes every ``pclk`` flop. No
-chain ends on the first stage of a synchronizer. ``scan_en`` reaches the
-flops through a buffer tree built in placement.
+20 rows high, west to east and back, and stitched into 16 chains, so that
+timing-driven placement and repair see the scan nets. ``scan_en`` reaches
+the flops through a buffer tree built in placement.
 
-At ``LANES`` = 24 the chains on ``clk`` hold 1,743 or 1,744 flops and chain 15
-holds 184.
+Once the clock trees are built the chains are stitched again in the order
+of the trees (``flow/scan_order.tcl``). Each clock tree is walked from its
+port: on every net the flops come first, nearest neighbour from where the
+walk stands, and then each branch below the net, nearest first. Chains 0 to
+14 cut the ``clk`` order into equal parts and chain 15 takes the ``pclk``
+order. No chain ends on the first stage of a synchronizer. Each chain keeps
+its ports and the port buffers and inverter pairs in front of them, and
+buffers that drove only a scan input are removed.
+
+Consecutive flops then share a leaf net, or the branch point just above
+it, so that the clock paths of a scan link part at a leaf. With the
+location order of r13, 11,504 of the 20,095 links parted two to eight nets
+above the leaves, where the 5% derate on the unshared clock path costs up
+to 14 ps at FF, and those links took 9,389 hold buffers. A lockup latch was
+weighed for the links that still part higher up, and a delay cell was
+kept: a latch is larger than a delay cell, and these links are a few
+hundred.
+
+At ``LANES`` = 12 the chains on ``clk`` hold 1,328 or 1,329 flops and chain 15
+holds 185.
 
 Sizing
 ------
@@ -362,6 +397,13 @@ of slack for the LVT cell of the same size and repairs again without
 changing flavors. At ``LANES`` = 24 that left 25.8% SLVT cells with setup met, and 18.9% at 12.
 Setup repair after the clock tree raises the share again, so the clock tree
 stage makes the same swap whenever the share is above 28%.
+
+Placement keeps the buffer at each signal port out of repair, so that no
+port is left on bare logic. Up to release 1.1 that loop also took the
+supply ports, whose nets reach every cell, and so kept every buffer of the
+synthesized netlist (4,287 cells, counted twice in the 9,606 of the log)
+out of repair as well. The supply ports are now passed by and 1,032 port
+buffers are kept.
 
 Routing
 -------

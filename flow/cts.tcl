@@ -9,6 +9,7 @@ read_sdc -mode func $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
+unset_dont_use $hold_buffers
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set block [ord::get_db_block]
 
@@ -96,6 +97,12 @@ foreach item $macro_clocks {
     puts [format "cts: %s on %s, %.1f um from its driver" $macro [$best getName] [expr {$best_distance / 1000.0}]]
 }
 detailed_placement
+
+# Stitch the chains again along the tree
+# The placement's chains were cut by location before the tree existed, and most links joined flops on different
+# leaf nets, each with its own hold repair. Chains now follow the tree, so that consecutive flops share a leaf
+# net or the branch point just above it.
+source flow/scan_order.tcl
 
 # Port budgets follow the tree
 set ::clock_tree_built 1

@@ -11,6 +11,7 @@ read_sdc -mode func $::env(SDC_FILE)
 add_shift_mode
 source $platform/setRC.tcl
 set_dont_use $dont_use
+unset_dont_use $hold_buffers
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
 # Judge the routed layout on extracted wires

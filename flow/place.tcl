@@ -68,9 +68,11 @@ foreach port [$block getBTerms] {
 
 # Keep each port's buffer through the repairs
 # The buffer on rst_n was gone by the end of placement, and sign-off then found the port on bare logic.
+# Supply ports are passed by, because their nets reach every cell and would keep every buffer of the netlist.
 set kept 0
 foreach port [$block getBTerms] {
     if {[$port getName] in {clk pclk} || [$port getNet] eq "NULL"} continue
+    if {[$port getSigType] in {POWER GROUND}} continue
     foreach iterm [[$port getNet] getITerms] {
         set inst [$iterm getInst]
         if {[string match BUF* [[$inst getMaster] getName]]} {

@@ -12,6 +12,7 @@ add_shift_mode
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
+unset_dont_use $hold_buffers
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
 # Global route, which stops on overflow

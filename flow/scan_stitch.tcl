@@ -46,49 +46,6 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [serpentine [dict get $flops pclk] $band]
 
-# No chain may end on a synchronizer's first stage, which would then drive a port
-proc chain_end_fixed {chain first_stages} {
-    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-        if {![dict exists $first_stages [[lindex $chain $index] getName]]} {
-            return [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
-        }
-    }
-    error "scan: a chain holds only synchronizer first stages"
-}
-
-# Net of a port, made where the netlist left the port open
-proc port_net {block name} {
-    set port [$block findBTerm $name]
-    set net [$port getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
-        $port connect $net
-    }
-    return $net
-}
-
-# Remove a tie or buffer that drives nothing any more
-proc remove_dead_driver {net} {
-    if {[llength [$net getBTerms]] > 0} return
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } elseif {[$iterm isInputSignal]} {
-            return
-        }
-    }
-    if {$driver ne "" && [regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
-        set input [$driver findITerm A]
-        set upstream [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-        if {$upstream ne "NULL"} {
-            remove_dead_driver $upstream
-        }
-    }
-}
-
 # Stitch scan_in, SI to QN in order, and scan_out
 set report [open $build/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {

@@ -104,7 +104,11 @@ set clock_max_skew 25
 # Sign-off allows 60 ps of clock slew at TT, and the tree is built at SS, where edges are slower.
 set clock_sink_slew 60
 set macro_clock_buffer BUFx8_ASAP7_75t_L
-set hold_margin 10
+# Hold repair aims 3 ps past the 8 ps uncertainty. In r13 the routed hold at FF was within 1 ps of the global
+# route estimate that hold repair works on, and sign-off read it 0.2 ps lower still.
+set hold_margin 3
+# Delay cells for hold repair, barred with the other sub-unit drives in the dont-use list
+set hold_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # Routed repair keeps 5 ps of setup in hand for sign-off's own extraction.
 set setup_margin 5
 # Repair keeps 10% of the slew and load limits in hand, because sign-off's extraction reads some nets slower.
@@ -123,5 +127,5 @@ foreach flavor {R L SL} {
 # The ECO repairs what is left on extracted wires with a little more hold margin than routing, since sign-off
 # extracts its own parasitics.
 set eco_rounds 2
-set eco_hold_margin 15
+set eco_hold_margin 5
 set eco_setup_margin $setup_margin
