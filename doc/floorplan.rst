@@ -287,6 +287,9 @@ left ``BUFx2`` and ``BUFx4`` as the only hold buffers, so that a long hold
 took chains of up to eight of them. The delay cells are unbarred only in
 the stages that repair hold.
 
+The routed repair keeps 10 ps of setup in hand. Sign-off's extraction read
+setup 6 ps above the router in r13.
+
 The shift mode is loaded as a second mode beside the functional one from the
 clock tree on, at both corners, so its paths are repaired and reported too.
 One such path is the reset: with ``test_mode`` set, ``rst_n`` drives the

@@ -209,6 +209,11 @@ directly and are timed as data on their clocks (4 ns) in the shift mode.
      - 185
      - ``scan_in[15]`` and ``scan_out[15]``, north edge, M5
 
+Each chain follows the clock tree, so that consecutive flops share a leaf of
+the tree. The order of the flops in a chain is therefore set by the layout
+and changes with it: take it from the scan chain file of the release, never
+from an earlier one. Chain lengths and ports stay as in the table.
+
 The scan flops have an inverted output only, so a chain with an odd number of
 inversions returns the complement of what was shifted in. The scan chain file
 (``felloe_eq.scan.csv``) gives the clock, length and ports of each chain and

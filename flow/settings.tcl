@@ -109,8 +109,9 @@ set macro_clock_buffer BUFx8_ASAP7_75t_L
 set hold_margin 3
 # Delay cells for hold repair, barred with the other sub-unit drives in the dont-use list
 set hold_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-# Routed repair keeps 5 ps of setup in hand for sign-off's own extraction.
-set setup_margin 5
+# Routed repair keeps 10 ps of setup in hand. Sign-off's own extraction read setup 6 ps above the router's in r13,
+# and the release aims at +10 ps in sign-off at SS.
+set setup_margin 10
 # Repair keeps 10% of the slew and load limits in hand, because sign-off's extraction reads some nets slower.
 set slew_margin 10
 set cap_margin 10
