@@ -257,12 +257,23 @@ levels of the tree. Sign-off allows 60 ps at TT, and a tree built without the
 slew bound left 95 clock pins over it (run r04).
 
 The SRAM clock pins are taken off the tree before it is built and hung on the
-register tree after it. Each macro goes on the leaf net whose driver is
-nearest its clock pin, on the part of ``clk`` that no clock gate stands
-behind, through a ``BUFx8`` of its own placed beside that driver, so the wire
-to the macro does not slow the edges at the leaf's registers. Left to itself, the tree builder gives the macros a tree of their own
-that is balanced apart from the registers, and hold repair at the macro inputs
-then pays for the difference.
+register tree after it. Each macro is hung beside the leaf net whose driver
+is nearest its clock pin, on the part of ``clk`` that no clock gate stands
+behind. It takes its clock from the net that drives that leaf's buffer,
+through a ``BUFx8`` of its own placed beside the leaf's buffer, so that it is
+clocked with the leaf's registers and the wire to the macro does not slow
+their edges. Left to itself, the tree builder gives the macros a tree of
+their own that is balanced apart from the registers, and hold repair at the
+macro inputs then pays for the difference.
+
+Up to release 1.1 each macro hung below the leaf net, one buffer after the
+leaf's registers. Every SRAM input needs about 50 ps of hold (55 ps with
+the 10% on the macros' checks), so the later macro clock cost hold buffers
+at all of them. Hung one level up (layout g02), the hold buffers that end
+at macro pins or at the logic in front of them fell from 1,832 to 1,379,
+and those of the whole block from 3,506 to 3,045, against layout r15 with
+the macros below the leaf. The router's setup at SS rose from +9.4 ps to
++10.6 ps.
 
 After the tree the constraints are read again with ``::clock_tree_built``
 set, so the port budgets count from the registers' mean arrival, as
@@ -339,8 +350,12 @@ port: on every net the flops come first, nearest neighbour from where the
 walk stands, and then each branch below the net, nearest first. Chains 0 to
 14 cut the ``clk`` order into equal parts and chain 15 takes the ``pclk``
 order. No chain ends on the first stage of a synchronizer. Each chain keeps
-its ports and the port buffers and inverter pairs in front of them, and
-buffers that drove only a scan input are removed.
+its ports and the port buffers and inverter pairs next to them, and buffers
+that drove only a scan input are removed. Towards ``scan_out`` only cells
+that drive nothing but that path move with the chain's end. Repair often
+shares an inverter between the path to ``scan_out`` and functional loads,
+and the first version of this step moved such an inverter with the chain,
+which broke the function (run r16).
 
 Consecutive flops then share a leaf net, or the branch point just above
 it, so that the clock paths of a scan link part at a leaf. With the

@@ -67,9 +67,10 @@ proc driver_xy {net} {
     return {}
 }
 
-# Hang each SRAM on the nearest leaf of the register tree
-# Each macro gets a buffer of its own beside the leaf's driver, so the wire to the macro does not slow the
-# edges at the leaf's registers.
+# Hang each SRAM beside the nearest leaf of the register tree
+# Each macro takes its clock from the net that drives the leaf's buffer, through a buffer of its own placed
+# beside that one, so that it is clocked with the leaf's registers. Hung below the leaf, it was clocked one
+# buffer later, and every SRAM input, which needs about 50 ps of hold, paid for that in hold buffers.
 foreach item $macro_clocks {
     lassign $item pin net_name
     set leaves [plain_leaf_nets [$block findNet $net_name]]
@@ -88,13 +89,20 @@ foreach item $macro_clocks {
     if {$best eq ""} {
         error "cts: no leaf of $net_name for [[$pin getInst] getName]"
     }
-    $pin connect $best
-    set macro [[$pin getInst] getName]
     lassign [driver_xy $best] driver_x driver_y
+    set parent $best
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set parent [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    $pin connect $parent
+    set macro [[$pin getInst] getName]
     insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $macro/clk] \
         -location [list [expr {$driver_x / 1000.0}] [expr {$driver_y / 1000.0}]] -buffer_name ${macro}_clock \
         -net_name ${macro}_clock
-    puts [format "cts: %s on %s, %.1f um from its driver" $macro [$best getName] [expr {$best_distance / 1000.0}]]
+    puts [format "cts: %s on %s beside %s, %.1f um from its driver" $macro [$parent getName] [$best getName] \
+        [expr {$best_distance / 1000.0}]]
 }
 detailed_placement
 

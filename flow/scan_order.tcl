@@ -82,21 +82,27 @@ proc chain_head {block chain} {
     error "scan_order: no path from scan_in\[$chain\] to a scan input"
 }
 
-# Pin that takes the chain's last QN towards scan_out, port buffers and repair's inverter pairs kept
+# Pin that takes the chain's last QN towards scan_out
+# The walk from the port goes up through buffers and inverters only while each net has that one load. A net
+# with more loads also carries functional data, so the pin on it is the one to move, and the cells above it
+# stay where they are.
 proc chain_tail {block chain} {
     set port [$block findBTerm "scan_out\[$chain\]"]
     set net [$port getNet]
     set pin $port
     for {set depth 0} {$depth < 8} {incr depth} {
         set driver ""
+        set loads [llength [$net getBTerms]]
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
             }
         }
         if {$driver eq ""} break
         set master [[$driver getMaster] getName]
-        if {[string match SDFH* $master]} {
+        if {[string match SDFH* $master] || $loads > 1} {
             return $pin
         }
         if {![regexp {^(BUF|INV|CKINV)} $master]} break
