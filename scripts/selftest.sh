@@ -164,10 +164,53 @@ else
 fi
 
 # Scan: one chain cut in the netlist
+# The chains are stitched again after the clock tree, so the chain file of a routed build does not match the
+# placed DEF. The chains of the placed netlist are traced from its scan ports first.
 echo "=== writing the netlist of $placed_def"
 if NETLIST_DEF=$placed_def NETLIST_FILE=$work/layout.v BUILD_DIR=$work \
-        openroad -exit -no_init scripts/write_netlist.tcl > "$work/write_netlist.log" 2>&1; then
-    python3 - "$work/layout.v" "$chain_list" "$work/cut.v" <<'EOF'
+        openroad -exit -no_init scripts/write_netlist.tcl > "$work/write_netlist.log" 2>&1 \
+        && python3 - "$work/layout.v" "$chain_list" "$work/placed_chains.txt" > "$work/trace_chains.log" 2>&1 <<'EOF'
+import re, sys
+sys.path.insert(0, "scripts")
+from scan_shift import REPEATERS, read_chains, read_netlist
+
+instances, loads = read_netlist(sys.argv[1])
+
+
+def next_stop(net, depth=0):
+    if re.match(r"^scan_out\[\d+\]$", net):
+        return "port", net
+    if depth > 12:
+        return None
+    for name, pin in loads.get(net, []):
+        if name == "assign":
+            found = next_stop(pin, depth + 1)
+        elif pin == "SI" and instances[name][0].startswith("SDFH"):
+            return "flop", name
+        elif pin == "A" and REPEATERS.match(instances[name][0]):
+            found = next_stop(instances[name][1].get("Y", ""), depth + 1)
+        else:
+            continue
+        if found:
+            return found
+    return None
+
+
+with open(sys.argv[3], "w") as out:
+    for chain in read_chains(sys.argv[2]):
+        members = []
+        stop = next_stop(f"scan_in[{chain['index']}]")
+        while stop and stop[0] == "flop" and len(members) <= len(instances):
+            members.append(stop[1])
+            stop = next_stop(instances[stop[1]][1].get("QN", ""))
+        if stop != ("port", f"scan_out[{chain['index']}]"):
+            sys.exit(f"selftest: chain {chain['index']} of the placed netlist does not reach its scan_out")
+        out.write(f"chain {chain['index']} {chain['clock']} {len(members)}\n")
+        out.writelines(f"  {member}\n" for member in members)
+print(f"traced the chains of {sys.argv[1]}")
+EOF
+then
+    python3 - "$work/layout.v" "$work/placed_chains.txt" "$work/cut.v" <<'EOF'
 import re, sys
 members = [line.strip().replace("\\", "") for line in open(sys.argv[2]) if line.startswith("  ")]
 victim = members[len(members) // 3]
@@ -178,10 +221,12 @@ cut = re.sub(r"\.SI\([^()]*\)", ".SI(1'b0)", text[place:end])
 open(sys.argv[3], "w").write(text[:place] + cut + text[end:])
 print(f"cut before {victim}")
 EOF
-    expect scan_cut fail "  FAIL, no path from" \
-        python3 scripts/scan_shift.py --netlist "$work/cut.v" --chains "$chain_list" --work "$work/scan"
+    expect scan_uncut pass "PASS \(16 of 16 chains\)" \
+        python3 scripts/scan_shift.py --netlist "$work/layout.v" --chains "$work/placed_chains.txt" --work "$work/scan"
+    expect scan_cut fail "FAIL \(15 of 16 chains\)" \
+        python3 scripts/scan_shift.py --netlist "$work/cut.v" --chains "$work/placed_chains.txt" --work "$work/scan"
 else
-    broken scan_cut "writing the netlist failed, see $work/write_netlist.log"
+    broken scan_cut "writing or tracing the placed netlist failed, see $work/write_netlist.log and $work/trace_chains.log"
 fi
 { head -3 "$chain_list"; echo "stray line"; tail -n +4 "$chain_list"; } > "$work/chains_stray.txt"
 expect scan_unread fail "cannot read 'stray line'" \
