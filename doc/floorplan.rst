@@ -418,10 +418,10 @@ stage makes the same swap whenever the share is above 28%.
 
 Placement keeps the buffer at each signal port out of repair, so that no
 port is left on bare logic. Up to release 1.1 that loop also took the
-supply ports, whose nets reach every cell, and so kept every buffer of the
-synthesized netlist (4,287 cells, counted twice in the 9,606 of the log)
-out of repair as well. The supply ports are now passed by and 1,032 port
-buffers are kept.
+supply ports, whose nets reach every cell, and so kept the 3,255 buffers
+that synthesis put in out of repair as well (the log's 9,606 counted every
+buffer once for each supply and the port buffers once more). The supply
+ports are now passed by and the 1,032 port buffers alone are kept.
 
 Routing
 -------

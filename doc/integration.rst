@@ -9,7 +9,7 @@ pass-through input are on the west edge, the decisions, the corrected data
 and the pass-through output on the east edge, and APB, clocks, resets and
 scan on the north edge. The south edge has no pin. Ports and registers are
 described in :doc:`interface`, and the outline and pin placement in
-:doc:`floorplan`. The figures below are those of layout r13, which was
+:doc:`floorplan`. The figures below are those of layout r17, which was
 signed off.
 
 Pins
@@ -62,7 +62,7 @@ outline from ``pt_in_*`` on the west edge to ``pt_out_*`` on the east edge.
 It passes two register stages on ``clk``. A value therefore leaves exactly
 two ``clk`` cycles after it enters, unchanged. Each stage is held next to its
 edge by a placement region 20 um wide over the band of the bus's pins
-(layout r13, the same places as r12):
+(layout r17):
 
 .. list-table::
    :header-rows: 1
@@ -73,15 +73,15 @@ edge by a placement region 20 um wide over the band of the bus's pins
      - From the east edge
    * - 1 (``west_*``)
      - 272
-     - 12.9 to 20.8 um
-     - 276.4 to 284.4 um
+     - 13.2 to 20.8 um
+     - 276.4 to 284.0 um
    * - 2 (``east_*``)
      - 272
      - 275.1 to 283.4 um
      - 13.8 to 22.1 um
 
 Each segment meets its budget at SS and FF with the hand-off views; the
-worst is hold at FF into stage 1, +12.6 ps (``runs/r13_signoff.rst``).
+worst is hold at FF into stage 1, +10.0 ps (``runs/r17_hold_recovery.rst``).
 Release 1.0 was made from layout r11, which had no regions and both stages
 in the east half of the crossing; its release record gives those places. The
 bus has no handshake and no other connection inside the block. A core reset
@@ -131,12 +131,12 @@ or a word held until a synchronized handshake, inside the block.
      - 740.7 ps (1.35 GHz) in the functional mode, 10 ns in the shift mode
      - 22 ps, 8 ps
      - north, x = 136.428 um
-     - 248 to 335 ps, 186 to 252 ps, 151 to 206 ps
+     - 219 to 278 ps, 164 to 208 ps, 131 to 169 ps
    * - ``pclk``
      - 10 ns (100 MHz) in both modes
      - 22 ps, 8 ps
      - north, x = 136.716 um
-     - 59 to 65 ps, 45 to 50 ps, 38 to 41 ps
+     - 59 to 65 ps, 45 to 50 ps, 37 to 41 ps
 
 The clock tree path is the shortest and longest insertion delay of the
 timing model at the smallest input slew, with the 5% on-chip variation of the
@@ -464,8 +464,8 @@ the same name for ``fakeram_256x128`` and ``fakeram_256x64``.
 Figures
 -------
 
-The figures below come from layout r13 and the whole sign-off run on it
-(``runs/r13_signoff.rst``).
+The figures below come from layout r17 and the whole sign-off run on it
+(``runs/r17_hold_recovery.rst``).
 Figures that involve the SRAM macros rest on their typical-only views and
 are estimates.
 
@@ -478,18 +478,17 @@ are estimates.
    * - Outline
      - die 297.216 x 185.760 um, core 292.896 x 181.440 um
    * - Placed instances
-     - 114,188 cells without fill and taps, the 16 SRAM macros aside,
-       from 85,135 synthesized cells
+     - 100,236 cells without fill and taps, the 16 SRAM macros aside,
+       from 85,135 synthesized cells, 3,104 of them hold buffers
    * - Clock insertion delay of ``clk`` and ``pclk``
-     - see Clocks (timing models of r13)
+     - see Clocks (timing models of r17)
    * - Power in the workload run
-     - 126.6 mW at TT, of which 100.3 mW in the SRAM macros: 60.3 mW from
+     - 125.4 mW at TT, of which 100.3 mW in the SRAM macros: 60.3 mW from
        their typical views and the 3 mW or 2 mW that the analysis adds to each
        (estimate)
    * - Static IR drop on ``VDD`` and ``VSS``
-     - 1.17% (8.2 mV) on ``VDD``, worst at ``u_dec4``, and 0.92% (6.4 mV)
-       on ``VSS``, worst at the output buffer of ``pt_out_data[215]`` on
-       the east edge, against the limit of 3%, with the bump feed of Supply
+     - 1.17% (8.2 mV) on ``VDD`` and 0.86% (6.0 mV) on ``VSS``, both worst
+       at ``u_dec4``, against the limit of 3%, with the bump feed of Supply
        and 3 mW or 2 mW added for each SRAM macro
    * - Scan chain lengths
      - chains 0 to 14 on ``clk`` with 1,328 or 1,329 flops, chain 15 on

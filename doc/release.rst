@@ -1,11 +1,14 @@
 Releases
 ========
 
-Release 1.1 of ``felloe_eq`` is the signed-off hand-off of the block to chip
-integration. It is tagged ``v1.1``. Release 1.0 (tag ``v1.0``) came before
-it and was not signed off; its record is at the end of this page.
+Release 1.2 of ``felloe_eq`` is the signed-off hand-off of the block to chip
+integration. It is tagged ``v1.2``. It has the function, pins, outline,
+constraints and grid of release 1.1 (tag ``v1.1``) and spends far less on
+hold repair. Release 1.1 was signed off too and stays buildable from its
+tag; release 1.0 (tag ``v1.0``) was not signed off. Their records follow
+that of release 1.2.
 
-Release 1.1
+Release 1.2
 -----------
 
 What the release rests on
@@ -18,77 +21,135 @@ What the release rests on
    * - Item
      - Value
    * - Layout and sign-off commit
-     - ``9dc3701``; the release commit adds the records and documents of this
-       page and is tagged ``v1.1``
+     - ``d5f8e6c``; the release commit adds the records and documents of
+       this page and is tagged ``v1.2``
    * - Whole run
      - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of that
-       commit into an empty build folder (run r13,
-       ``runs/r13_signoff.rst``)
+       commit into an empty build folder (run r17,
+       ``runs/r17_hold_recovery.rst``)
    * - Its verdict
      - ``SIGNOFF PASS felloe_eq: 29 passed; not applicable: frozen, antenna,
        rebuilt, levels, record``
    * - Release bars
      - ``signoff run signoff/felloe_eq.toml --release`` on the same build,
-       in the same checkout, with ``runs/signoff.csv`` as r13 recorded it:
+       in the same checkout, with ``runs/signoff.csv`` as r17 recorded it:
        ``SIGNOFF PASS felloe_eq: 30 passed; not applicable: frozen,
        antenna, rebuilt, levels`` (the record check passed 18 of 18 items)
    * - Own checks
      - ``make signoff`` ran them after the command and they passed:
        four-state reset check, probe runs, pass-through pin order, layout
-       figures and scan shift
-   * - RTL
-     - freeze at ``bc7cb49`` (``LANES`` = 12), with the partial sums of
-       ``eq_reduce`` loaded word by word since ``b6d31a9``
-   * - Layout
-     - the fenced pass-through stages of ``eb85d07``; the final DEF is
-       bit-identical to that of layout r12
+       figures and scan shift (16 of 16 chains)
+   * - RTL and constraints
+     - as in release 1.1: freeze at ``bc7cb49`` (``LANES`` = 12), ``eq_reduce``
+       loaded word by word since ``b6d31a9``; clocks, uncertainties,
+       derates, port budgets and modes unchanged
+   * - Testbench
+     - as in release 1.1, unchanged
+
+What changed from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the layout flow changed (``doc/floorplan.rst``):
+
+* the scan chains are stitched again after the clock tree, in the order of
+  the tree, so that consecutive flops share a leaf; each chain keeps its
+  clock, ports and length, and the order within a chain is new, so take it
+  from this release's scan chain file;
+* hold repair aims 3 ps above the 8 ps uncertainty (10 ps before) and may
+  use the kit's delay cells;
+* placement no longer keeps the synthesized netlist's buffers out of
+  repair, only the port buffers;
+* each SRAM is clocked from the net above its leaf, together with the
+  leaf's registers;
+* the routed repair keeps 10 ps of setup in hand (5 ps before).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (r13)
+     - Release 1.2 (r17)
+   * - Hold buffers
+     - 16,005
+     - 3,104
+   * - Placed cells without macros, taps and fill
+     - 114,188
+     - 100,236
+   * - Worst setup at SS
+     - +23.0 ps
+     - +15.6 ps
+   * - Worst hold at SS and FF
+     - +33.1 ps, +10.6 ps
+     - +33.3 ps, +9.7 ps
+   * - Clock slew at TT
+     - 30.7 ps
+     - 26.8 ps
+   * - Port registers from the mean clock arrival at SS
+     - 8.2 ps
+     - 17.2 ps
+   * - Power at TT, total (estimate)
+     - 126.6 mW
+     - 125.4 mW
+   * - Power without the SRAM macros
+     - 26.3 mW
+     - 25.1 mW
+   * - Static IR drop, VDD and VSS
+     - 1.17%, 0.92%
+     - 1.17%, 0.86%
+   * - SLVT cells
+     - 21.0%
+     - 23.1%
+   * - DRC, LVS, routing
+     - 0
+     - 0
 
 What is signed off and what is open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every check of the ``signoff`` command passed on r13 or had nothing to
+Every check of the ``signoff`` command passed on r17 or had nothing to
 judge, and ``signoff/pending`` is empty. Checks with nothing to judge:
 frozen (the configuration freezes nothing), antenna (the kit has no antenna
 rules), rebuilt (no rebuilt view is listed), levels (no macro is a hardened
 block) and record (it writes figures and compares none).
 
-What the run leaves open, as its notes say (``runs/r13_signoff.rst``):
+What the run leaves open, as its notes say (``runs/r17_hold_recovery.rst``):
 
-* the rtl check compares 854 of 62,820 points by 20,000 random cycles, not
+* the rtl check compares 856 of 62,820 points by 20,000 random cycles, not
   by proof;
 * the DRC deck ran on 114 of the die's 570 windows;
 * the SRAM macros have no layout, and the kit has no LVS deck, so LVS traced
   wires and vias to the cells' pins and extracted no device;
 * two mutants (94 and 112) are reached by no test of this RTL.
 
-Estimates
-~~~~~~~~~
-
 The SRAM macros (``fakeram_256x128`` and ``fakeram_256x64``) have a
-typical-only timing view and no layout. These figures rest on that view and
-are estimates:
-
-* every timing path that starts or ends at an SRAM pin, at SS, TT and FF,
-  and the clock insertion of the SRAM clock pins;
-* the power of the workload run (126.6 mW at TT in r13, 100.3 mW of it in
-  the SRAM macros) and the static IR drop, for which the analysis adds 3 mW
-  for each ``fakeram_256x128`` and 2 mW for each ``fakeram_256x64``;
-* the timing models of the block (Liberty at SS, TT and FF), which contain
-  those paths.
-
-The IR drop also rests on the bump feed stated in the integration notes.
+typical-only timing view and no layout. Every timing path that starts or
+ends at an SRAM pin, the clock insertion of the SRAM clock pins, the power
+of the workload run and the static IR drop (for which the analysis adds
+3 mW for each ``fakeram_256x128`` and 2 mW for each ``fakeram_256x64``)
+rest on that view and are estimates, and so are the block's timing models,
+which contain those paths. The IR drop also rests on the bump feed stated
+in the integration notes.
 
 Views and pass-through bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make views`` wrote the files that the integration notes list from r13's
-database, in the checkout of the run, and read them back as the parent reads
-them (``PASS``). ``make passthru-report`` placed stage 1 at 12.9 um from the
-west edge and stage 2 at 13.8 um from the east edge; the smallest segment
-slack is +12.6 ps of hold at FF into stage 1, and the smallest setup slack
-+101.8 ps at SS on the same segment. The pin order of the bus is the same on
-both edges in the abstract and the final DEF. ``runs/r13_signoff.rst`` has
-the log lines of all three.
+``make views`` and ``make passthru-report`` ran on layout g03, whose final
+DEF is bit-identical (MD5) to r17's, and read the views back as the parent
+reads them (``PASS``). Stage 1 of the pass-through bus sits 13.2 um from the
+west edge and stage 2 13.8 um from the east edge; the smallest segment slack
+is +10.0 ps of hold at FF into stage 1, and the smallest setup slack +78.4 ps
+at SS on the same segment. The pin order of the bus is the same on both
+edges in the abstract and the final DEF.
+
+Release 1.1
+-----------
+
+Release 1.1 (tag ``v1.1``, commit ``0708005``) was made from run r13, the
+rebuild of commit ``9dc3701`` by ``make signoff SIGNOFF_ARGS=--record`` from a
+clean checkout: ``SIGNOFF PASS`` with 29 checks passed, and the release bars
+on the same build ``SIGNOFF PASS`` with 30 (``runs/r13_signoff.rst``). It
+carried 16,005 hold buffers in 114,188 placed cells. Release 1.2 replaces it.
 
 Release 1.0
 -----------

@@ -22,3 +22,12 @@ r10,2026-12-21,001bda6,final,6.4,0.0,11.2,0,0,34197
 r11,2026-12-21,729043d,whole sign-off (make signoff from a clean checkout; 4 checks timed out),met (45 of 45 slack items),0.0,met,0,0,34197
 r12,2026-12-21,eb85d07,final (router and own checks; no sign-off run),16.8,0.0,10.8,0,0,34140
 r13,2026-12-21,9dc3701,whole sign-off (make signoff from a clean checkout; SIGNOFF PASS),23.0,0.0,10.6,0,0,34140
+r14,2026-12-22,d9a2af2,final (router; signoff --only slack and electrical; netlist later found broken at the scan ends),5.8,0.0,11.1,0,0,32873
+r15,2026-12-22,2b10c28,final (router),9.4,0.0,11.1,0,0,32873
+g01,2026-12-22,2b10c28 + no hold repair at the clock tree,global route (stopped),not read,not read,not read,not read,not routed,not read
+g02,2026-12-22,2b10c28 + SRAM clock from the net above its leaf,route (router),10.6,0.0,11.1,0,0,not read
+r16,2026-12-22,2b10c28,whole sign-off stopped (gatesim failed 12 of 24; power and ir could not run),9.4,0.0,11.1,0,0,32873
+g03,2026-12-22,d5f8e6c,final (router; equivalence and scan shift passed),10.7,0.0,11.3,0,0,32990
+g04,2026-12-22,d5f8e6c + 10 ps hold margin,route (router),10.4,0.0,11.1,0,0,33229
+g05,2026-12-22,d5f8e6c without delay cells,route (router),16.6,0.0,3.6,0,0,33362
+r17,2026-12-22,d5f8e6c,whole sign-off (make signoff from a clean checkout; SIGNOFF PASS; release bars SIGNOFF PASS),15.6,0.0,9.7,0,0,32990
