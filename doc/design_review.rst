@@ -178,3 +178,87 @@ assertion is one of the RTL assertions in ``eq_slot_ctrl``.
 Three assertions in ``eq_slot_ctrl`` run in every testbench run: the first
 output beat leaves within 12 cycles of the first raw read, each macro sees at
 most one access per cycle, and a claimed slot is never given up.
+
+Release 1.3: CTRL.FREEZE
+------------------------
+
+The change that adds ``CTRL.FREEZE`` touches the update flow and the context
+arbiter, so it was reviewed before it was made. The proposed specification
+text and RTL change were given, with the requirements and the release 1.2
+specification, to a reviewer who had no part in them. The reviewer worked the
+cases by hand through the release 1.2 RTL (a ``CTRL`` write during a pass and
+in the cycle a pass claims its slot, ``FREEZE`` with a ``CTX_DATA`` write of
+the same block, each reset alone with ``FREEZE`` = 1, the lossless mode, a
+section read that waits for a frozen write-back, ``cd_drop`` and stale
+sections) and reported the five faults F1 to F5. No simulation was part of
+the review. Cases with no fault: ``rst_n`` alone, the lossless mode beyond F5,
+the waiting section read, ``cd_drop``, stale sections and give-ups, and the
+RTL sketch (flag written at the claim and read in the write cycle, no reset
+on it, enables of the macros kept on with write enables low, the two-cycle
+lag from the ``cd_first`` port to the claim).
+
+The runs named below are those of the ECO's testbench, the patched copy
+that ``eco/freeze.patch`` makes. The planted faults are in ``eco/faults/``,
+and the runs named in bold fail with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Firmware sets ``FREEZE`` and sees ``CORE_READY`` = 1, but a pass that
+       took 0 is still open, because the decoder sends its corrected beats
+       with long gaps. Nothing tells firmware when it has written back, so
+       the pass lands on a context that firmware writes afterwards.
+     - serious
+     - ``STATUS.UPDATES_PENDING`` (bit 1) is 1 while a pass that took 0 has
+       not written back. Firmware polls it to 0 in reads after the one that
+       showed ``CORE_READY`` = 1, then writes the context.
+     - **freeze_drain** (planted faults ``pending_stuck_low``,
+       ``pending_counts_frozen``), ``freeze_hold``, ``freeze_reset``
+   * - F2
+     - The rule at the ports ("after ``CORE_READY`` the new value, before the
+       write the old one") is ambiguous for back-to-back ``CTRL`` writes, of
+       which a middle value may never reach the core, and says nothing of the
+       value resent after ``presetn``.
+     - moderate
+     - The interface document states the rule as a set of allowed values: the
+       last write confirmed by ``CORE_READY`` before the ``cd_first`` beat, or
+       any later write or APB reset that started before it.
+     - The generator refuses a claim whose value the gates leave open;
+       **freeze_toggle**, **freeze_reset** (planted fault
+       ``freeze_at_write_back``)
+   * - F3
+     - After firmware writes a new context and clears ``FREEZE``, a section of
+       the block that was read before the write returns and adds sums formed
+       against the old context to the new values.
+     - moderate
+     - The interface document tells firmware to keep ``FREEZE`` = 1 until the
+       decoder has returned or dropped every such section. The RTL is
+       unchanged: the outcome is the serial order that release 1.2 already
+       defines for a write-back and an APB write of one block.
+     - Document only
+   * - F4
+     - An APB reset ends the freeze even if firmware writes ``FREEZE`` = 1 in
+       the first cycle out of reset, because the resent 0 reaches the core
+       first, and a pass claimed in that window writes back.
+     - moderate
+     - The reset tables and the procedure say that an APB reset sets the
+       core's ``FREEZE`` to 0 and that the procedure starts again after it.
+     - **freeze_reset** (APB reset during a frozen pass, later passes write
+       again)
+   * - F5
+     - "The update state is left when the write-back is skipped" would free a
+       frozen pass's slot about ten cycles early in a model written from it.
+     - minor
+     - The specification says that the update state is left when the
+       write-back operation ends, whether it writes or not. A frozen pass
+       frees its slot in the same cycle as an unfrozen one.
+     - ``freeze_hold`` (lossless mode, so each new section waits for a slot
+       that a frozen pass frees) and ``freeze_stream`` (rate at 0.99 or more
+       with every pass frozen). No planted fault covers this row.

@@ -445,7 +445,14 @@ Registers
      - RW
      - 0
      - ``LOSSLESS``. 1 selects the lossless mode, in which the input waits for
-       a free slot and no update is given up. Other bits read 0.
+       a free slot and no update is given up.
+   * -
+     -
+     - 1
+     - RW
+     - 0
+     - ``FREEZE`` (from release 1.3). 1 stops the adaptation: an update pass
+       that takes ``FREEZE`` = 1 writes nothing back. Bits 31:2 read 0.
    * - 0x004
      - ``STATUS``
      - 0
@@ -454,6 +461,15 @@ Registers
      - ``CORE_READY``. 1 when the core is out of reset, has received the
        current ``CTRL``, and no newer ``CTRL`` write is still in flight.
        Synchronized into ``pclk``.
+   * -
+     -
+     - 1
+     - RO
+     - 0
+     - ``UPDATES_PENDING`` (from release 1.3). 1 while an update pass that
+       took ``FREEZE`` = 0 has not yet written back. Synchronized into
+       ``pclk``, so it follows the core a few ``pclk`` cycles late. Bits 31:2
+       read 0.
    * - 0x008
      - ``CONFIG``
      - 7:0, 11:8
@@ -496,9 +512,9 @@ Side effects
 
 A write to ``CTRL`` starts a transfer of the new value to the core over its
 own request and acknowledge handshake with held data, and ``CORE_READY``
-reads 0 until the value has arrived. The APB transfer itself ends after one
-wait state and does not wait for the core. The same transfer is started
-again whenever either reset ends.
+reads 0 until the value has arrived. Both bits travel together. The APB
+transfer itself ends after one wait state and does not wait for the core.
+The same transfer is started again whenever either reset ends.
 
 A read or write of ``DROPPED``, ``STALE`` or ``CTX_DATA`` travels to the core
 over a four-phase request and acknowledge handshake with held address, data
@@ -538,7 +554,9 @@ two writes to one block both land, in grant order.
        in an earlier cycle than the section's first bit-plane beat. If such an
        update has not been written back yet, the read waits for its
        write-back. The section does not see an update whose last corrected
-       beat was accepted in the same cycle or later.
+       beat was accepted in the same cycle or later. A frozen update writes
+       nothing, so the read waits for its write-back operation and then reads
+       the context unchanged.
    * - Two update write-backs of the same block
      - Both land. Each adds its own sums to the context as it stands when its
        write-back is granted, and each uses the ``step_c`` and ``step_m`` read
@@ -559,6 +577,14 @@ two writes to one block both land, in grant order.
      - The read returns the word as it stands at one point within the APB
        transfer, so it shows a write-back or APB write that falls within the
        transfer either entirely or not at all.
+   * - Update pass and a ``CTRL`` write that changes ``FREEZE``
+     - The pass keeps the value it took when its ``cd_first`` beat was
+       accepted (see `Stopping the adaptation`_). A change during the pass
+       has no effect on it.
+   * - ``FREEZE`` = 1 and an APB ``CTX_DATA`` write of the same block
+     - The APB write lands as usual. A frozen pass of the block writes
+       nothing, so it cannot overwrite the APB value. A pass that took
+       ``FREEZE`` = 0 writes back as in the row above.
 
 A section keeps the context copy read for it until its slot is freed. The
 equalizer and the update pass of that section both use the copy, so a later
@@ -601,6 +627,48 @@ accepted in full (6L beats, or the single ``cd_drop`` beat) and discarded,
 and ``STALE`` increments once for it. A ``cd_drop`` section whose tag
 matches a waiting slot frees that slot with no update.
 
+Stopping the adaptation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3, ``CTRL.FREEZE`` stops the adaptation without stopping the
+equalizer. An update pass takes the core's copy of ``FREEZE`` when its
+``cd_first`` beat is accepted and keeps it. A pass that takes 1 accepts its
+corrected beats at the usual pace, requests its write-back and frees its
+slot exactly as an unfrozen pass does, but the context macros are not
+written, so the block's context is left as it was. Equalization,
+``cd_ready``, ``bp_ready``, ``DROPPED``, ``STALE`` and the order in which the
+context arbiter grants requests are the same with either value.
+
+At the ports, a pass takes the value of one of these writes: the last
+``CTRL`` write for which ``STATUS.CORE_READY`` read 1 before the pass's
+``cd_first`` beat was accepted, or a later ``CTRL`` write that started before
+that beat. An APB reset counts as a write of 0 that starts when ``presetn``
+falls. A pass whose ``cd_first`` beat is accepted while no such write is in
+flight takes the current ``CTRL.FREEZE``.
+
+To write a block's context with no update landing on it:
+
+#. Write ``CTRL`` with ``FREEZE`` = 1, and poll ``STATUS`` until
+   ``CORE_READY`` = 1.
+#. Poll ``STATUS`` in further reads until ``UPDATES_PENDING`` = 0. Passes
+   that took 0 before the write have then written back, and no pass can take
+   0 while ``FREEZE`` stays 1. Use a read after the one that showed
+   ``CORE_READY``, because the two flags cross the clock domains separately.
+#. Write the ``CTX_DATA`` words.
+
+Sections of the block whose first bit-plane beat was accepted before your
+last ``CTX_DATA`` write still hold the old context. Their corrected data
+produces sums against that old context, and a pass of such a section that
+takes ``FREEZE`` = 0 adds those sums to your new values. Keep ``FREEZE`` = 1
+until the decoder has returned or dropped every such section if you do not
+want that.
+
+An APB reset clears ``FREEZE``, and the core takes the 0 when the resent
+``CTRL`` arrives, even if you write ``FREEZE`` = 1 again at once. Start the
+procedure again after every APB reset before you rely on the freeze. A core
+reset alone keeps ``CTRL.FREEZE``, and the core receives it again before
+``cd_ready`` rises.
+
 Mode change
 ~~~~~~~~~~~
 
@@ -633,12 +701,14 @@ of the domain's state.
    * - ``rst_n`` alone
      - Every slot and section in flight (the output stops mid-section without
        ``dec_last``), pending updates, ``DROPPED``, ``STALE``, the tag count,
-       the core copy of ``CTRL``
+       the core copy of ``CTRL`` (both bits)
      - The context memory, the APB registers
    * - ``presetn`` alone
-     - ``CTRL`` (returns to 0), ``CTX_BLOCK``, an APB transfer in progress
-     - Everything in the core domain, which keeps streaming in the mode it has
-       until the new ``CTRL`` value arrives
+     - ``CTRL`` (returns to 0, ``FREEZE`` too), ``CTX_BLOCK``, an APB transfer
+       in progress
+     - Everything in the core domain, which keeps streaming with the
+       ``LOSSLESS`` and ``FREEZE`` values it has until the new ``CTRL`` value
+       arrives
    * - Both
      - All of the above
      - The context memory

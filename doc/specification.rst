@@ -286,6 +286,15 @@ Thresholds, steps, ``rel_shift`` and the spare bit are written back unchanged.
 The read and the write are one read-modify-write of the whole context, granted
 as described under `Context versions`_.
 
+From release 1.3, ``CTRL.FREEZE`` stops the adaptation. A pass takes the
+core's copy of ``FREEZE`` when its ``cd_first`` beat is accepted (the cycle in
+which it claims its slot) and keeps it to its end. A pass that took 1 runs
+exactly as any other, and its write-back operation is granted and lasts as
+long, but the context macros' write enables stay low, so the context is left
+as it was. ``STATUS.UPDATES_PENDING`` is 1 while a pass that took 0 has not
+written back. The interface document gives the rule at the ports and the
+procedure for writing a context while the adaptation is stopped.
+
 Section flow
 ------------
 
@@ -320,7 +329,8 @@ moves through these states:
        given up
    * - update
      - the slot is claimed by a ``cd_first`` beat with its tag
-     - the write-back is done (or at once for ``cd_drop``)
+     - the write-back operation ends, whether it writes or is frozen (at once
+       for ``cd_drop``)
 
 Allocation takes a free slot if there is one. In the default mode, when no
 slot is free, the oldest slot in the wait state gives up its update: it is
@@ -374,8 +384,11 @@ sliced.
 A section sees every update of its block whose last corrected beat was
 accepted before the section's first bit-plane beat (in an earlier cycle), and
 no other. If such an update has not been written back yet, the context read
-waits for its write-back. A section therefore follows from the order of
-events at the ports alone.
+waits for its write-back. A frozen update has nothing to see, and the read
+still waits for its write-back operation. A section therefore follows from
+the order of events at the ports alone, except that a pass whose ``cd_first``
+beat falls while a ``CTRL`` write that changes ``FREEZE`` is in flight may
+take either value.
 
 Every write to a context is a whole read-modify-write granted by one arbiter:
 update write-backs and APB context writes alike. No other access to the same
@@ -423,16 +436,18 @@ accepted before that edge is lost with the rest of the domain's state.
        updates, the counters, the tag count, the core copy of ``CTRL``
      - the context memory, the APB registers
    * - ``presetn`` alone
-     - ``CTRL`` (returns to 0), ``CTX_BLOCK``, an APB transfer in progress
-     - everything in the core domain, which keeps streaming with the mode it has
-       until the new ``CTRL`` value arrives
+     - ``CTRL`` (returns to 0, ``FREEZE`` too), ``CTX_BLOCK``, an APB transfer
+       in progress
+     - everything in the core domain, which keeps streaming with the mode and
+       ``FREEZE`` value it has until the new ``CTRL`` value arrives
 
 A reset must be held for at least four cycles of its clock. Every write
 to a context is made to the four context macros in one cycle, so a core reset
 either lets a whole write land or none of it. ``pt_out_valid`` and the valid
 bits of both pass-through stages are cleared by the core reset.
 A ``CTRL`` value takes effect in the core when it arrives. A slot decision
-made before that stands. Back-to-back ``CTRL`` writes each complete on APB at
+made before that stands, and so does the ``FREEZE`` value that a pass took at
+its claim. Back-to-back ``CTRL`` writes each complete on APB at
 once, and the newest value is sent as soon as the previous handshake has
 ended. A core access that the core has already taken when ``presetn``
 asserts is carried out, and its answer is dropped.
