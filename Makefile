@@ -6,6 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 include tools/tools.mk
 include verify.mk
+include eco/eco.mk
 
 RTL_LIST ?= rtl/files.f
 FUNC_SDC := constraints/$(DESIGN).func.sdc
@@ -214,20 +215,27 @@ views: $(BUILD)/final.gds $(VIEW_SCRIPTS)
 # Sign-off on the final DEF and GDS, and a quick timing look between layouts
 # Options for the whole run, such as SIGNOFF_ARGS=--record
 SIGNOFF_ARGS ?=
-signoff: $(BUILD)/final.gds
+# The frozen layout of release 1.2 and the FREEZE ECO on it are both signed off, each with its own checks.
+signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff.status
-	$(MAKE) own-checks
-	exit $$(cat $(BUILD)/signoff.status)
+	$(MAKE) own-checks; echo $$? >> $(BUILD)/signoff.status
+	$(MAKE) freeze-signoff; echo $$? >> $(BUILD)/signoff.status
+	! grep -qv '^0$$' $(BUILD)/signoff.status
 SIGNOFF_QUICK_OUT ?= build/signoff/$(DESIGN)-quick
 signoff-quick: $(BUILD)/final.gds
 	signoff run signoff/$(DESIGN).toml --only slack,electrical --out $(SIGNOFF_QUICK_OUT)
 
 # Continuous integration
-# Each step is NAME=COMMAND; other makefiles' steps can be added to CI_STEPS.
+# Each step is NAME=COMMAND; other makefiles' steps can be added to CI_STEPS. The checks of the sources run in
+# one lane beside the flow's lane, which takes the ECO last. The patched copy is made first in the checks'
+# lane, long before the flow's lane reaches the ECO.
 CI_STEPS += "place=$(MAKE) place" "check=$(MAKE) check" "early=$(MAKE) early" "cts=$(MAKE) cts" \
 	"route=$(MAKE) route" "route-check=$(MAKE) route-check" "equiv-final=$(MAKE) equiv-final"
+CI_FREEZE_SOURCES := "freeze-src=$(MAKE) freeze-src" "freeze-bench=$(MAKE) freeze-bench"
+CI_FREEZE_LAYOUT := "freeze-layout=$(MAKE) freeze-layout" "freeze-route-check=$(MAKE) freeze-route-check" \
+	"freeze-final=$(MAKE) freeze-final" "freeze-equiv=$(MAKE) freeze-equiv"
 ci:
-	bash scripts/ci_steps.sh $(CI_PRE) $(CI_STEPS) $(CI_POST)
+	bash scripts/ci_steps.sh $(CI_FREEZE_SOURCES) $(CI_PRE) -- $(CI_STEPS) $(CI_FREEZE_LAYOUT) $(CI_POST)
 
 clean:
 	rm -rf $(BUILD)
