@@ -9,7 +9,7 @@ ECO_PATCH := eco/freeze.patch
 BASE_SOURCES := $(shell find rtl tb model tests/cases -type f | sort) design.json
 
 .PHONY: freeze-src freeze-synth freeze-diff freeze-layout freeze-final freeze-bench freeze-equiv freeze-route-check \
-	freeze-views freeze-own-checks freeze-signoff freeze-image
+	freeze-views freeze-own-checks freeze-signoff
 
 # The ECO's own checks reuse the base rules with BUILD set to the ECO's folder, so its rules stand only for
 # the base build.
@@ -109,8 +109,6 @@ freeze-views: $(ECO_BUILD)/final.gds
 freeze-own-checks: $(ECO_BUILD)/final.gds
 	$(XCHECK_RUN) $(ECO_SRC)/rtl/files.f build/checks/$(ECO_DESIGN)-xcheck
 	$(MAKE) pin-order layout-check scan-shift BUILD=$(ECO_BUILD) $(FREEZE_OLD)
-freeze-image: $(ECO_BUILD)/final.gds
-	$(MAKE) doc/images/$(DESIGN)_eco_routed.png BUILD=$(ECO_BUILD) $(FREEZE_OLD)
 
 # Sign-off of the ECO, then its own checks
 freeze-signoff: $(ECO_BUILD)/final.gds
