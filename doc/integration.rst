@@ -202,17 +202,23 @@ directly and are timed as data on their clocks (4 ns) in the shift mode.
      - Ports
    * - 0 to 14
      - ``clk``
-     - 1,328 or 1,329
+     - 1,328 or 1,329, and 1,335 for chain 4
      - ``scan_in[i]`` and ``scan_out[i]``, north edge, M5
    * - 15
      - ``pclk``
-     - 185
+     - 189
      - ``scan_in[15]`` and ``scan_out[15]``, north edge, M5
 
 Each chain follows the clock tree, so that consecutive flops share a leaf of
 the tree. The order of the flops in a chain is therefore set by the layout
 and changes with it: take it from the scan chain file of the release, never
 from an earlier one. Chain lengths and ports stay as in the table.
+
+Release 1.3 adds ten registers to the layout of release 1.2 by an ECO. Each
+one joins the chain of its own clock right after its nearest register on
+that clock and shares that register's clock leaf: six on ``clk`` (all in
+chain 4, which grows from 1,329 to 1,335) and four on ``pclk`` (chain 15,
+from 185 to 189). Every other chain keeps its flops and order.
 
 The scan flops have an inverted output only, so a chain with an odd number of
 inversions returns the complement of what was shifted in. The scan chain file
@@ -491,5 +497,5 @@ are estimates.
        at ``u_dec4``, against the limit of 3%, with the bump feed of Supply
        and 3 mW or 2 mW added for each SRAM macro
    * - Scan chain lengths
-     - chains 0 to 14 on ``clk`` with 1,328 or 1,329 flops, chain 15 on
-       ``pclk`` with 185 flops
+     - chains 0 to 14 on ``clk`` with 1,328 or 1,329 flops and chain 4 with
+       1,335, chain 15 on ``pclk`` with 189 flops

@@ -1,12 +1,77 @@
 Releases
 ========
 
-Release 1.2 of ``felloe_eq`` is the signed-off hand-off of the block to chip
-integration. It is tagged ``v1.2``. It has the function, pins, outline,
-constraints and grid of release 1.1 (tag ``v1.1``) and spends far less on
-hold repair. Release 1.1 was signed off too and stays buildable from its
-tag; release 1.0 (tag ``v1.0``) was not signed off. Their records follow
-that of release 1.2.
+Release 1.3 of ``felloe_eq`` adds ``CTRL.FREEZE`` and
+``STATUS.UPDATES_PENDING`` to the routed layout of release 1.2 by a
+functional ECO, so firmware can stop the adaptation without stopping the
+equalizer. It is tagged ``v1.3``. Release 1.2 (tag ``v1.2``) is the layout
+that the ECO starts from, and ``make`` still rebuilds it exactly. Release 1.1
+(tag ``v1.1``) was signed off too and stays buildable from its tag; release
+1.0 (tag ``v1.0``) was not signed off. Their records follow.
+
+Release 1.3
+-----------
+
+What the release rests on
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Start
+     - release 1.2's final database as ``make`` rebuilds it (final DEF MD5
+       ``121629958014fd01c2f9d2b697ea4fe4``, the same as r17's)
+   * - ECO commit
+     - ``60d71cd`` (the change in ``eco/freeze.patch`` since ``9418239``);
+       the release commit adds the records and documents of this page and
+       is tagged ``v1.3``
+   * - Run
+     - r18 (``runs/r18_freeze_eco.rst``), in one build folder that started
+       empty: ``make signoff`` of release 1.2's checkout rebuilt the layout
+       and signed off the base configuration, then ``make freeze-final`` and
+       ``make freeze-signoff SIGNOFF_ARGS=--record`` at ``60d71cd`` built and
+       signed off the ECO
+   * - Verdicts
+     - ``SIGNOFF PASS felloe_eq: 30 passed`` and ``SIGNOFF PASS
+       felloe_eq_eco: 30 passed; not applicable: antenna, rebuilt, levels,
+       record``, own checks passed after each
+   * - ECO
+     - 58 cells added (10 registers, 43 gates, 5 inverters: the logic
+       difference, no repair cell), 5 removed as dead, 0 resized, 0 moved,
+       169 nets rerouted
+   * - Scan
+     - 16 chains; chain 4 has 1,335 flops and chain 15 has 189, the others
+       as in release 1.2
+   * - Testbench
+     - the patched copy's, twelve runs carrying seventeen tests; the locked
+       testbench of release 1.2 is unchanged in ``tb/``
+
+What changed from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``CTRL`` bit 1 ``FREEZE`` and ``STATUS`` bit 1 ``UPDATES_PENDING``
+  (:doc:`interface`, Registers and Stopping the adaptation). Everything
+  else in the function is as in release 1.2.
+* Ten registers and 48 gates beside their loads, on existing clock leaves
+  and in the chain of their clock. Pins, outline, grid, clock tree and
+  every other cell stay as in release 1.2.
+* Figures: setup +15.6 ps at SS, hold +33.3 ps at SS and +9.7 ps at FF,
+  clock slew 26.7 ps at TT, IR drop 1.17% and 0.86%, power 125.38 mW
+  (release 1.2: 125.37 mW), 100,289 placed cells (100,236).
+
+What is signed off and what is open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both configurations passed every check that had something to judge. The
+release bars (``signoff run ... --release``) of the ECO's configuration ran
+on the same build as ``felloe_eq_eco-release``; its verdict is in the run
+record. The whole run was not made as one ``make signoff`` from a clean
+checkout of the release commit: the base ran from release 1.2's checkout
+and the ECO from ``60d71cd`` on that build. The notes of release 1.2 below
+hold for release 1.3 too.
 
 Release 1.2
 -----------

@@ -31,3 +31,6 @@ g03,2026-12-22,d5f8e6c,final (router; equivalence and scan shift passed),10.7,0.
 g04,2026-12-22,d5f8e6c + 10 ps hold margin,route (router),10.4,0.0,11.1,0,0,33229
 g05,2026-12-22,d5f8e6c without delay cells,route (router),16.6,0.0,3.6,0,0,33362
 r17,2026-12-22,d5f8e6c,whole sign-off (make signoff from a clean checkout; SIGNOFF PASS; release bars SIGNOFF PASS),15.6,0.0,9.7,0,0,32990
+r18,2026-12-22,fa84d57,whole sign-off of release 1.2's layout (make signoff into an empty build folder; SIGNOFF PASS; final DEF equal to r17's),15.6,0.0,9.7,0,0,32990
+e01,2026-12-22,60d71cd with test_mode held in the logic difference,ECO final (router; not equivalent to the patched RTL at apb_rdata[1]),10.7,0.0,11.2,0,0,32998
+r18e,2026-12-22,60d71cd,FREEZE ECO on r18's database and its whole sign-off (SIGNOFF PASS; 58 cells added; 5 removed; 0 moved),15.6,0.0,9.7,0,0,32998

@@ -12,67 +12,75 @@ power-of-two LMS update. It is delivered as the ASAP7 hard macro
 
 <img src="doc/images/felloe_eq_routed.png" width="420" alt="Routed felloe_eq: SRAM row along the south edge, lanes above, pass-through band at the north edge">
 
+The picture shows release 1.2's layout (run r17), which release 1.3 keeps
+cell for cell apart from the ECO's 58 added and 5 removed cells.
+
 The specification, interface, floorplan, integration notes and the design
 review table are in [doc/](doc/index.rst).
 
 ## Targets and results
 
-Figures come from run r17: `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of commit `d5f8e6c` into an empty build folder, which rebuilt the
-layout from synthesis to GDS and ran the whole `signoff` command and the own
-checks on it. It ended `SIGNOFF PASS`. `runs/r17_hold_recovery.rst` has the
-run and the hold buffer work before it, `runs/runs.csv` every run,
-`runs/r13_signoff.rst` the run of release 1.1 and `doc/release.rst` the
-releases.
+Release 1.3 is the routed layout of release 1.2 with one functional ECO:
+`CTRL.FREEZE` stops the adaptation and `STATUS.UPDATES_PENDING` tells
+firmware when the updates started before it have landed. Figures come from
+run r18 (`runs/r18_freeze_eco.rst`), made in one build folder that started
+empty: `make signoff` of release 1.2's checkout (`fa84d57`) rebuilt that
+layout bit for bit and signed it off, then `make freeze-final` and
+`make freeze-signoff SIGNOFF_ARGS=--record` at commit `60d71cd` built the
+ECO on it and signed it off. `runs/runs.csv` has every run, `doc/release.rst`
+the releases.
 
-| Target | Required | Measured | Run |
+| Target | Required | Measured (ECO) | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV, 22 ps setup uncertainty | 740.7 ps, release 1.2 aims at +10 ps | met: 45 of 45 slack items in both modes at SS, TT and FF; worst setup +15.6 ps at SS | r17 |
-| Hold at SS and FF, 8 ps uncertainty | met | met: worst +33.3 ps at SS, +9.7 ps at FF | r17 |
-| APB clock, scan shift | 100 MHz | met in both modes | r17 |
-| Port budgets from the mean clock arrival | bp 330, cd 300, dec 300, pt 370 ps, APB 4 ns | met; port registers within 17.2 ps of the mean arrival at SS | r17 |
-| Clock slew at registers (TT) | 60 ps | 26.8 ps at most | r17 |
-| Outline (die) | 1.6 : 1, 56% starting utilization, at most 55,300 um2 | 297.216 x 185.76 um, 55,211 um2, 1.600 : 1, 55.95% for the freeze netlist | r17 |
-| Pin sides, pass-through order | west, east, north; bit i at one y | met on the abstract and the final DEF (`check_pin_order.py`) | r17 views |
-| Signal routing | M1 to M7, M8 and M9 power only | no signal wire above M7 | r17 |
-| Static IR drop per rail (bump feed of the integration notes) | at most 3% | VDD 1.17% (8.2 mV), VSS 0.86% (6.0 mV), both at `u_dec4` | r17 |
-| DRC, LVS, router markers | none | 0 | r17 |
-| SLVT cells | at most 28% of the cells | 23.1% (23,132 of 100,236, router's count) | r17 |
-| Sustained rate | at least 0.99 cells per lane per cycle | 1.00 | r17 bench |
-| First output beat | at most 12 cycles after the first raw read | held by the RTL assertion in all runs | r17 bench |
-| Size | about 85,000 placed instances, `LANES` 12 to 24 | `LANES` = 12: 85,135 synthesized cells, 100,236 cells placed (with clock, repair, hold and port buffers, without taps and fill); release 1.2 aims at 103,000 at most | r17 |
-| Hold buffers | release 1.2 aims at 4,000 at most | 3,104 (r13: 16,005) | r17 |
-| Power, workload run at TT | lower than release 1.1 without the SRAM estimate | 125.4 mW, of which 100.3 mW in the SRAM macros (estimate); 25.1 mW without them (r13: 26.3 mW) | r17 |
-| Coverage, mutants | the specification's bars | met: lines 99.0%, branches 99.2%, mutants 90% (control 75%) | r17 |
+| Core clock at SS (0.63 V, 100 C), 5% OCV, 22 ps setup uncertainty | 740.7 ps, the ECO aims at +10 ps | met: 45 of 45 slack items in both modes at SS, TT and FF; worst setup +15.6 ps at SS (release 1.2: +15.6) | r18 |
+| Hold at SS and FF, 8 ps uncertainty | met | met: worst +33.3 ps at SS, +9.7 ps at FF | r18 |
+| APB clock, scan shift | 100 MHz | met in both modes | r18 |
+| Port budgets from the mean clock arrival | bp 330, cd 300, dec 300, pt 370 ps, APB 4 ns | met; port registers within 17.2 ps of the mean arrival at SS | r18 |
+| Clock slew at registers (TT) | 60 ps | 26.7 ps at most | r18 |
+| Outline (die) | 1.6 : 1, at most 55,300 um2 | 297.216 x 185.76 um, 55,211 um2, unchanged | r18 |
+| Pins, pass-through order | unchanged by the ECO | frozen pins and pin order pass; the ECO's LEF has release 1.2's pins; `check_pin_order.py` passes on its LEF and DEF | r18 |
+| ECO: start cells moved, removed, added | 0, only what the difference replaces, the difference plus repair | 0 moved, 5 removed (dead after the change), 58 added (the difference: 10 registers, 43 gates, 5 inverters; no repair cell) | r18 |
+| Signal routing | M1 to M7, M8 and M9 power only | no signal wire above M7 | r18 |
+| Static IR drop per rail (bump feed of the integration notes) | at most 3% | VDD 1.17% (8.2 mV), VSS 0.86% (6.0 mV), both at `u_dec4` | r18 |
+| DRC, LVS, router markers | none | 0 | r18 |
+| SLVT cells | at most 28% of the cells | 23.1% (23,132 of 100,289, router's count) | r18 |
+| Sustained rate | at least 0.99 cells per lane per cycle, also with `FREEZE` = 1 | 1.00 in every run that measures it | r18 bench |
+| First output beat | at most 12 cycles after the first raw read | held by the RTL assertion in all runs | r18 bench |
+| Size | about 85,000 placed instances, `LANES` 12 to 24 | `LANES` = 12: 85,091 synthesized cells, 100,289 cells placed (with clock, repair, hold and port buffers, without taps and fill) | r18 |
+| Power, workload run at TT | no bar | 125.38 mW, of which 100.3 mW in the SRAM macros (estimate); release 1.2: 125.37 mW | r18 |
+| Coverage, mutants | the specification's bars | met: lines 99.0%, branches 99.2%, mutants 90% (control 75%); five planted faults in the new logic caught | r18 |
 
 ## Status
 
-**Signed off.** Run r17 (`make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of `d5f8e6c`) ended `SIGNOFF PASS` with 29 checks passed and five
-not applicable (frozen, antenna, rebuilt, levels, record), and the own checks
-of `make signoff` passed after it (four-state reset check, probe runs,
-pass-through pin order, layout figures, scan shift). `signoff/pending` is
-empty. The release bars
-(`signoff run signoff/felloe_eq.toml --release`) on the same build then ended
-`SIGNOFF PASS` with 30 passed, the record check among them comparing the
-run's figures with `runs/signoff.csv`. Release 1.2 (tag `v1.2`) is this layout;
-`doc/release.rst` is its record.
+**Signed off, base and ECO.** In r18 the base configuration
+(`signoff/felloe_eq.toml`, release 1.2's layout) ended `SIGNOFF PASS` with
+30 checks passed, and the ECO's configuration (`signoff/felloe_eq_eco.toml`)
+ended `SIGNOFF PASS` with 30 passed and antenna, rebuilt, levels and record
+not applicable; the own checks passed after each. `signoff/pending` is
+empty. The run was not one `make signoff` from a clean checkout of a single
+commit, as `doc/release.rst` says: the base ran from release 1.2's checkout
+and the ECO from `60d71cd` on the same build. CI on a clean clone of
+`60d71cd` passed 26 of 26 steps in 20 minutes with the source checks and the
+flow side by side.
 
-Release 1.2 keeps the function, pins, outline and constraints of release
-1.1 and spends far less on hold repair: 3,104 hold buffers against 16,005,
-and 100,236 placed cells against 114,188. The scan chains now follow the
-clock tree, so take the chain order from this release's scan chain file.
-The causes and what each fix gained are in `runs/r17_hold_recovery.rst`.
+The ECO leaves the frozen design's RTL, testbench, model, constraints and
+scripts as they are. `eco/freeze.patch` changes a copy of the sources,
+which synthesis maps with the frozen script. `eco/logic_diff.py` finds the
+logic difference from the routed netlist by simulation and z3 proofs, and
+`eco/freeze_eco.tcl` lays it into release 1.2's routed database with every
+start cell locked, stitches the new registers into the chains of their
+clocks and reroutes only the touched nets. `signoff/felloe_eq_eco.toml`
+freezes ports, pins, pin order, outline, placement and clock tree, and
+bounds the cells moved, removed and added.
 
 Open, and said so in the run record: the SRAM macros have typical-only
 timing and no layout, so figures that involve them (paths through them,
-power, IR drop) are estimates; the rtl check compares 856 of 62,820 points
+power, IR drop) are estimates; the rtl check compares 501 of 62,850 points
 by 20,000 random cycles rather than by proof; the DRC deck ran on 114 of
 the die's 570 windows, which the command draws; two mutants remain that no
-test of this RTL reaches (`tb/README.rst`). Most of the remaining hold
-buffers sit between the input ports and their first registers and on the
-paths into the SRAM macros, whose minimum delays and hold times the
-constraints and the SRAM views set.
+test of this RTL reaches (`tb/README.rst`); no test shows the core copy of
+`FREEZE` losing its reset, because `CTRL` is always resent before the core
+accepts traffic.
 
 **RTL freeze** is declared at commit `bc7cb49`: `LANES` = 12, every unit at
 full size. The outline is fixed by that netlist. Since then `eq_reduce` has
@@ -84,8 +92,14 @@ simulator, and all eight planted faults of the design review fail at least
 one run (`tests/faults/README.rst`). A probe bound into the bench checks the
 clock gates and the lanes' control from inside (`make probe`).
 
-Release 1.1 (tag `v1.1`, run r13) was signed off too and stays buildable
-from its tag. Release 1.0 (tag `v1.0`, layout r11) was not signed off: its
+The ECO's testbench is the patched copy's: its twelve runs carry the
+seventeen tests of release 1.3, five of them for `FREEZE`, and the five
+planted faults of `eco/faults/` each fail it. The locked testbench of
+release 1.2 stays unchanged in `tb/`.
+
+Release 1.2 (tag `v1.2`, run r17) is the layout that the ECO starts from,
+and `make` rebuilds it exactly. Release 1.1 (tag `v1.1`, run r13) was
+signed off too and stays buildable from its tag. Release 1.0 (tag `v1.0`, layout r11) was not signed off: its
 whole run stopped four checks on a time-out.
 
 ## Building and testing
@@ -101,13 +115,16 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's spot checks, the vector and feed point generators
-against their committed output, the bench, coverage and mutants through
-`signoff run --only`, the bench with the probe, the four-state reset check, the flow at full size from
-synthesis through detailed routing, the floorplan and routing checks, the
-equivalence check of the synthesized netlist, `signoff run --early` on the
-placed design and the negative tests of the project's own checks. It ends
-with a line `N passed, N failed`. A step that fails while `signoff/pending`
+It runs two lanes side by side. One runs the model's spot checks, the
+vector and feed point generators against their committed output, the
+bench, coverage and mutants through `signoff run --only`, the bench with the
+probe, the four-state reset check, and the patched copy of the ECO with its
+bench. The other runs the flow at full size from synthesis through detailed
+routing, the floorplan and routing checks, `signoff run --early` on the
+placed design, the equivalence checks of the synthesized and routed
+netlists, the ECO's layout with its route check and equivalence check, and
+the negative tests of the project's own checks. It prints each step's time
+and ends with a line `N passed, N failed`. A step that fails while `signoff/pending`
 names it (a key without a colon) is printed as a listed miss and does not
 fail the run.
 
@@ -117,7 +134,11 @@ the content of its inputs changes), `make views` (GDS, abstract LEF, Liberty
 and SPEF at SS, TT and FF, netlist, SDC of each mode, pin order and scan
 chain files, read back as the parent reads them) and `make signoff` (the
 whole sign-off run with the own checks; `make signoff SIGNOFF_ARGS=--record`
-records its figures in `runs/signoff.csv`). `make hold-report` counts the hold
+records its figures in `runs/signoff.csv`; it signs off the base and then
+the ECO). The ECO's stages are `make freeze-src`, `freeze-synth`,
+`freeze-diff`, `freeze-layout` and `freeze-final` (under
+`build/felloe_eq_eco/`), with `make freeze-views`, `freeze-equiv`,
+`freeze-bench` and `freeze-signoff`. `make hold-report` counts the hold
 buffers of a routed database by the pin they serve and takes the FF hold
 checks of a sample of ends apart (`HOLD_REPORT_DB` = `route`, `eco` or
 `final`).
@@ -135,6 +156,7 @@ checks of a sample of ends apart (`HOLD_REPORT_DB` = `route`, `eco` or
 | `flow/` | floorplan, macro, pin, grid, scan, placement, clock tree, routing and view scripts |
 | `tools/` | the tool layer: synthesis script, make include, runners, versions |
 | `scripts/` | own checks and the CI step runner |
-| `signoff/` | sign-off configuration, locked limits, open items in `signoff/pending` |
+| `eco/` | the release 1.3 ECO: patch of the sources, logic difference, layout script, planted faults |
+| `signoff/` | sign-off configurations of the base and the ECO, locked limits, open items in `signoff/pending` |
 | `runs/` | the run table and records of the runs that decided something |
 | `doc/` | the documents |
