@@ -9,7 +9,7 @@ ECO_PATCH := eco/freeze.patch
 BASE_SOURCES := $(shell find rtl tb model tests/cases -type f | sort) design.json
 
 .PHONY: freeze-src freeze-synth freeze-diff freeze-layout freeze-final freeze-bench freeze-equiv freeze-route-check \
-	freeze-views freeze-own-checks freeze-signoff
+	freeze-views freeze-own-checks freeze-signoff freeze-mutants
 
 # The ECO's own checks reuse the base rules with BUILD set to the ECO's folder, so its rules stand only for
 # the base build.
@@ -102,12 +102,17 @@ freeze-route-check: $(ECO_BUILD)/freeze.odb
 freeze-equiv: $(ECO_BUILD)/final.gds
 	$(EQUIV_FINAL_RUN) $(ECO_BUILD) $(ECO_SRC)/rtl/files.f $(PLATFORM_DIR)
 
+# Mutants of the lines that the patch adds to the RTL, each against the copy's twelve runs
+freeze-mutants: $(ECO_SRC)/.done
+	python3 eco/mutate_freeze.py -j 4
+
 # Hand-off views and the layout's own checks on the ECO's database
 FREEZE_OLD := -o $(ECO_BUILD)/final.gds -o $(ECO_BUILD)/final.hash
 freeze-views: $(ECO_BUILD)/final.gds
 	$(MAKE) views BUILD=$(ECO_BUILD) $(FREEZE_OLD)
 freeze-own-checks: $(ECO_BUILD)/final.gds
 	$(XCHECK_RUN) $(ECO_SRC)/rtl/files.f build/checks/$(ECO_DESIGN)-xcheck
+	$(MAKE) freeze-mutants
 	$(MAKE) pin-order layout-check scan-shift BUILD=$(ECO_BUILD) $(FREEZE_OLD)
 
 # Sign-off of the ECO, then its own checks

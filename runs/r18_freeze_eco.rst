@@ -240,6 +240,19 @@ FREEZE ignored, FREEZE taken at the write-back, the read bit stuck at 0,
 ``UPDATES_PENDING`` stuck at 0, and frozen passes counted in it. All five
 fail the bench.
 
+``eco/mutate_freeze.py`` (``make freeze-mutants``, part of the ECO's own
+checks) mutates every logic line that the patch adds to the RTL: each
+condition inverted, each right-hand side inverted, and one-bit signals stuck
+at 0 and 1. On this build it made 40 mutants on 14 lines, ran the twelve
+runs on each in Verilator, 4 at a time, in 13.7 minutes, and caught 38.
+The two survivors cannot show at the ports and are listed in the script
+with their reasons: ``core_freeze`` coming out of reset at 1 (the core
+accepts no traffic before ``CTRL`` is resent, and the same edge loads it),
+and ``updates_pending`` without its reset (it still falls one cycle later,
+inside the core reset). Nine mutants of the ``UPDATES_PENDING`` path are
+caught by ``freeze_drain`` alone. The script was seen to fail on an
+unlisted survivor and on a broken copy whose unmutated runs fail.
+
 Seen and left open
 ------------------
 

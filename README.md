@@ -48,7 +48,7 @@ the releases.
 | First output beat | at most 12 cycles after the first raw read | held by the RTL assertion in all runs | r18 bench |
 | Size | about 85,000 placed instances, `LANES` 12 to 24 | `LANES` = 12: 85,091 synthesized cells, 100,289 cells placed (with clock, repair, hold and port buffers, without taps and fill) | r18 |
 | Power, workload run at TT | no bar | 125.38 mW, of which 100.3 mW in the SRAM macros (estimate); release 1.2: 125.37 mW | r18 |
-| Coverage, mutants | the specification's bars | met: lines 99.0%, branches 99.2%, mutants 90% (control 75%); five planted faults in the new logic caught | r18 |
+| Coverage, mutants | the specification's bars; mutants of the new logic killed | met: lines 99.0%, branches 99.2%, mutants 90% (control 75%); five planted faults in the new logic caught; 38 of 40 mutants of the added lines caught, the two survivors not visible at the ports (`eco/mutate_freeze.py`) | r18 |
 
 ## Status
 
