@@ -4,7 +4,6 @@ import argparse
 import glob
 import gzip
 import hashlib
-import json
 import re
 import sys
 
@@ -260,7 +259,6 @@ def cone_smt(netlist, net, prefix, constants, lines, leaves, done):
         if top in netlist.assigns:
             source = netlist.assigns[top]
             if source in done:
-                lines.append(f'(define-fun {prefix}{done[source]}_a{len(done)} () Bool {source_name(prefix, done, source)})')
                 done[top] = done[source]
             elif not expanded:
                 stack.extend([(top, True), (source, False)])
@@ -309,10 +307,6 @@ def prove_equal_inverted(frozen, frozen_net, changed, changed_net, constants, ti
     if answer in (['unsat'], ['sat']):
         return answer == ['unsat']
     raise RuntimeError(f'z3 gave no answer for {changed_net}: {result.stdout.strip()} {result.stderr.strip()}')
-
-
-def source_name(prefix, done, source):
-    return done[source]
 
 
 def prove_equal(frozen, frozen_net, changed, changed_net, constants, timeout=120):
