@@ -37,7 +37,9 @@ What the release rests on
    * - Verdicts
      - ``SIGNOFF PASS felloe_eq: 30 passed`` and ``SIGNOFF PASS
        felloe_eq_eco: 30 passed; not applicable: antenna, rebuilt, levels,
-       record``, own checks passed after each
+       record``, own checks passed after each; release bars ``SIGNOFF PASS
+       felloe_eq_eco: 31 passed`` and ``SIGNOFF PASS felloe_eq: 30
+       passed``
    * - ECO
      - 58 cells added (10 registers, 43 gates, 5 inverters: the logic
        difference, no repair cell), 5 removed as dead, 0 resized, 0 moved,
@@ -65,13 +67,19 @@ What changed from release 1.2
 What is signed off and what is open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both configurations passed every check that had something to judge. The
-release bars (``signoff run ... --release``) of the ECO's configuration ran
-on the same build as ``felloe_eq_eco-release``; its verdict is in the run
-record. The whole run was not made as one ``make signoff`` from a clean
-checkout of the release commit: the base ran from release 1.2's checkout
-and the ECO from ``60d71cd`` on that build. The notes of release 1.2 below
-hold for release 1.3 too.
+Both configurations passed every check that had something to judge, and
+``signoff/pending`` is empty. The release bars ran on the same build:
+``signoff run signoff/felloe_eq_eco.toml --release`` ended ``SIGNOFF PASS
+felloe_eq_eco: 31 passed; not applicable: antenna, rebuilt, levels`` (record
+18 of 18), and ``signoff run signoff/felloe_eq.toml --release`` ended
+``SIGNOFF PASS felloe_eq: 30 passed; not applicable: frozen, antenna,
+rebuilt, levels`` (record 18 of 18). The whole run was not made as one ``make signoff`` from a
+clean checkout of the release commit: the base ran from release 1.2's
+checkout, whose base stages have the same inputs, and the ECO from
+``60d71cd`` on that build. The notes of release 1.2 below hold for release
+1.3 too, and so does one more: no test shows the core copy of ``FREEZE``
+losing its reset, because ``CTRL`` is always resent before the core accepts
+traffic.
 
 Release 1.2
 -----------

@@ -137,6 +137,15 @@ Verdicts
        reset check on the patched RTL, pin order, layout figures, scan shift
        16 of 16)
 
+   * - ECO, release bars (same build and checkout), 17:27 to 18:16
+     - ``signoff run signoff/felloe_eq_eco.toml --release``: ``SIGNOFF PASS
+       felloe_eq_eco: 31 passed; not applicable: antenna, rebuilt, levels``
+       (record 18 of 18 against the figures that the whole run wrote)
+   * - Base, release bars (same build), 18:17 to 18:50
+     - ``signoff run signoff/felloe_eq.toml --release``: ``SIGNOFF PASS
+       felloe_eq: 30 passed; not applicable: frozen, antenna, rebuilt,
+       levels`` (record 18 of 18 against r17's figures)
+
 ``--record`` added the ECO's 16 figures to ``runs/signoff.csv`` under the
 name ``felloe_eq_eco``; the base rows are unchanged.
 
@@ -253,13 +262,42 @@ inside the core reset). Nine mutants of the ``UPDATES_PENDING`` path are
 caught by ``freeze_drain`` alone. The script was seen to fail on an
 unlisted survivor and on a broken copy whose unmutated runs fail.
 
+CI
+--
+
+``make ci`` now runs the source checks and the flow in two lanes side by
+side, and the flow's lane ends with the ECO's layout, its route check and
+its equivalence check. Two clean clones ran ``.ci/run`` here with an empty
+home folder, each while a sign-off run of 36 GB shared the machine: 26 of
+26 steps passed both times, in 1,179 s at ``60d71cd`` and 1,685 s at
+``eedabc7`` (a mutant campaign of 4 jobs ran beside the second). Times of
+the first, in seconds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Sources lane
+     - Flow lane
+   * - freeze-src 7, freeze-bench 29, model-test 0, vectors-check 6,
+       feed-check 0, docs 1, bench 34, mutants 691, probe 39, xcheck 0
+       (807 in all)
+     - place 86, check 4, early 186, cts 71, route 103, route-check 1,
+       equiv-final 101, freeze-layout 90, freeze-route-check 2, freeze-final
+       38, freeze-equiv 169, equiv 37, pin-order 3, layout-check 110,
+       scan-shift 19, selftest 159 (1,178 in all)
+
+The flow's lane sets the time. The ECO adds 299 s to it (layout, route
+check, final database and equivalence), the copy and its bench 36 s to
+the other lane.
+
 Seen and left open
 ------------------
 
-* The ECO's whole run was made on the build folder of the base run, not
-  from a clean checkout of one commit, and the release bars of both
-  configurations on one such build were not all run in this record (see
-  ``doc/release.rst``).
+* The ECO's whole run was made on the build folder of the base run at
+  ``60d71cd``, not as one ``make signoff`` from a clean checkout of a single
+  commit; the base ran from release 1.2's checkout, whose base stages have
+  the same inputs.
 * The core copy of ``FREEZE`` losing its reset is not caught by any test:
   ``CTRL`` is always resent after a core reset and the core accepts no
   traffic before it arrives, so the fault does not show at the ports.

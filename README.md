@@ -57,11 +57,15 @@ the releases.
 30 checks passed, and the ECO's configuration (`signoff/felloe_eq_eco.toml`)
 ended `SIGNOFF PASS` with 30 passed and antenna, rebuilt, levels and record
 not applicable; the own checks passed after each. `signoff/pending` is
-empty. The run was not one `make signoff` from a clean checkout of a single
-commit, as `doc/release.rst` says: the base ran from release 1.2's checkout
-and the ECO from `60d71cd` on the same build. CI on a clean clone of
-`60d71cd` passed 26 of 26 steps in 20 minutes with the source checks and the
-flow side by side.
+empty. The release bars on the same build then ended `SIGNOFF PASS
+felloe_eq_eco: 31 passed` for the ECO and `SIGNOFF PASS felloe_eq: 30
+passed` for the base. The run was not one `make signoff` from a clean
+checkout of a single commit, as `doc/release.rst` says: the base ran from
+release 1.2's checkout, whose base stages have the same inputs, and the ECO
+from `60d71cd` on the same build. Release 1.3 is tagged `v1.3`. CI on clean clones of
+`60d71cd` and `eedabc7` passed 26 of 26 steps in 20 and 28 minutes, with the
+source checks and the flow side by side and a sign-off run sharing the
+machine (step times in the run record).
 
 The ECO leaves the frozen design's RTL, testbench, model, constraints and
 scripts as they are. `eco/freeze.patch` changes a copy of the sources,
