@@ -267,11 +267,12 @@ CI
 
 ``make ci`` now runs the source checks and the flow in two lanes side by
 side, and the flow's lane ends with the ECO's layout, its route check and
-its equivalence check. Two clean clones ran ``.ci/run`` here with an empty
-home folder, each while a sign-off run of 36 GB shared the machine: 26 of
-26 steps passed both times, in 1,179 s at ``60d71cd`` and 1,685 s at
-``eedabc7`` (a mutant campaign of 4 jobs ran beside the second). Times of
-the first, in seconds:
+its equivalence check. Three clean clones ran ``.ci/run`` here with an empty
+home folder, and 26 of 26 steps passed each time: in 1,179 s at ``60d71cd``
+and 1,685 s at ``eedabc7``, each while a sign-off run of 36 GB shared the
+machine (and a mutant campaign of 4 jobs beside the second), and in 984 s
+at ``4db6f12`` on an otherwise idle machine (sources lane 725 s, flow lane
+984 s, of which the ECO took 251 s). Times of the first, in seconds:
 
 .. list-table::
    :header-rows: 1

@@ -62,10 +62,10 @@ felloe_eq_eco: 31 passed` for the ECO and `SIGNOFF PASS felloe_eq: 30
 passed` for the base. The run was not one `make signoff` from a clean
 checkout of a single commit, as `doc/release.rst` says: the base ran from
 release 1.2's checkout, whose base stages have the same inputs, and the ECO
-from `60d71cd` on the same build. Release 1.3 is tagged `v1.3`. CI on clean clones of
-`60d71cd` and `eedabc7` passed 26 of 26 steps in 20 and 28 minutes, with the
-source checks and the flow side by side and a sign-off run sharing the
-machine (step times in the run record).
+from `60d71cd` on the same build. Release 1.3 is tagged `v1.3`. CI (`make ci`) runs the source checks and the flow side by side; a clean
+clone of `4db6f12` passed 26 of 26 steps in 16.4 minutes on an idle machine,
+and earlier clones 20 and 28 minutes with a sign-off run sharing it (step
+times in the run record).
 
 The ECO leaves the frozen design's RTL, testbench, model, constraints and
 scripts as they are. `eco/freeze.patch` changes a copy of the sources,
