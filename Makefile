@@ -4,10 +4,6 @@ DESIGN := felloe_eq
 BUILD := build/$(DESIGN)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-include tools/tools.mk
-include verify.mk
-include eco/eco.mk
-
 RTL_LIST ?= rtl/files.f
 FUNC_SDC := constraints/$(DESIGN).func.sdc
 SHIFT_SDC := constraints/$(DESIGN).shift.sdc
@@ -16,6 +12,12 @@ export PLATFORM_DIR
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(FUNC_SDC)
 export SHIFT_SDC
+
+# The included makefiles' stage hashes name the variables above when they are read, so these come first:
+# a sub-make, which gets SHIFT_SDC from the environment, then hashes the same inputs as the top level.
+include tools/tools.mk
+include verify.mk
+include eco/eco.mk
 
 # Top-level parameters for sizing runs, such as SYNTH_PARAMETERS=LANES=12
 SYNTH_PARAMETERS ?=
@@ -26,7 +28,7 @@ RTL_NAMES := $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_LIST) 2>/dev/null)
 RTL_SOURCES := $(foreach name,$(RTL_NAMES),$(firstword $(wildcard $(name) $(dir $(RTL_LIST))$(name)) $(name)))
 
 .PHONY: all synth floorplan place image image-final check early cts route eco final views signoff signoff-quick route-check \
-	hold-report equiv equiv-final ci clean
+	hold-report equiv equiv-final ci clean hash-inputs hash-inputs-sub
 .DELETE_ON_ERROR:
 all: place
 
@@ -34,6 +36,8 @@ all: place
 # A stage reruns only when the hash of its inputs changes. The hash file is rewritten only then, so its date
 # tells make when the stage is stale.
 define stage_hash
+STAGE_HASHES += $(BUILD)/$(1)
+HASH_INPUTS_$(BUILD)/$(1) := $(2) : $(3)
 $(BUILD)/$(1).hash: FORCE | $(4)
 	@mkdir -p $$(@D)
 	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
@@ -239,3 +243,10 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# Each stage hash's inputs and command as the makefiles read them; scripts/check_stage_hashes.sh compares
+# them at the top level and in a sub-make, which gets the exported variables from its environment.
+hash-inputs:
+	$(foreach hash,$(STAGE_HASHES),$(info $(hash): $(HASH_INPUTS_$(hash))))@:
+hash-inputs-sub:
+	@$(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) hash-inputs

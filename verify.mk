@@ -1,6 +1,6 @@
 # Verification and own checks, included by the Makefile
 
-.PHONY: model-test vectors-check feed-check docs bench mutants probe xcheck scan-shift passthru-report pin-order layout-check selftest own-checks
+.PHONY: model-test vectors-check feed-check docs stage-hashes bench mutants probe xcheck scan-shift passthru-report pin-order layout-check selftest own-checks
 
 # Model spot checks
 model-test:
@@ -60,13 +60,17 @@ pin-order: $(BUILD)/final.gds
 layout-check: $(BUILD)/final.gds
 	python3 scripts/check_layout.py --def $(BUILD)/final.def --spef $(BUILD)/final.spef --require-routing --require-clock-tree
 
+# Stage hashes name the same inputs at the top level and in a sub-make
+stage-hashes:
+	bash scripts/check_stage_hashes.sh
+
 # The own checks, each fed a broken input
 selftest: $(BUILD)/place.odb
 	bash scripts/selftest.sh
 
 # Steps that CI runs before and after the flow's own
 CI_PRE := "model-test=$(MAKE) model-test" "vectors-check=$(MAKE) vectors-check" \
-	"feed-check=$(MAKE) feed-check" "docs=$(MAKE) docs" "bench=$(MAKE) bench" \
+	"feed-check=$(MAKE) feed-check" "docs=$(MAKE) docs" "stage-hashes=$(MAKE) stage-hashes" "bench=$(MAKE) bench" \
 	"mutants=$(MAKE) mutants" "probe=$(MAKE) probe" "xcheck=$(MAKE) xcheck"
 CI_POST := "equiv=$(MAKE) equiv" "pin-order=$(MAKE) pin-order" "layout-check=$(MAKE) layout-check" "scan-shift=$(MAKE) scan-shift" \
 	"selftest=$(MAKE) selftest"

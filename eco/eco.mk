@@ -17,6 +17,8 @@ ifneq ($(BUILD),$(ECO_BUILD))
 
 # Stage inputs of the ECO, by content
 define eco_hash
+STAGE_HASHES += $(ECO_BUILD)/$(1)
+HASH_INPUTS_$(ECO_BUILD)/$(1) := $(2) : $(3)
 $(ECO_BUILD)/$(1).hash: FORCE | $(4)
 	@mkdir -p $$(@D)
 	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new

@@ -287,6 +287,27 @@ else
     broken route_slack "no routed reports in $reports"
 fi
 
+# Stage hashes: the makefile as release 1.3 had it, reading eco/eco.mk before SHIFT_SDC was set, so that
+# a sub-make hashed one more input for the ECO's layout and final stages; and a makefile that is missing
+python3 - Makefile "$work/hash_order.mk" <<'PYTHON'
+import sys
+text = open(sys.argv[1]).read()
+includes = "include tools/tools.mk\ninclude verify.mk\ninclude eco/eco.mk\n"
+anchor = "PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7\n"
+if includes in text and anchor in text:
+    text = text.replace(includes, "", 1).replace(anchor, anchor + includes, 1)
+    open(sys.argv[2], "w").write(text)
+PYTHON
+if [ -f "$work/hash_order.mk" ]; then
+    STAGE_HASH_DIR="$work/hashes_good" expect stage_hashes_good pass "stage_hashes: PASS" bash scripts/check_stage_hashes.sh
+    STAGE_HASH_DIR="$work/hashes_order" expect stage_hashes_order fail "felloe_eq_eco/layout differs" \
+        bash scripts/check_stage_hashes.sh "$work/hash_order.mk"
+else
+    broken stage_hashes_order "the Makefile's include lines were not found"
+fi
+STAGE_HASH_DIR="$work/hashes_missing" expect stage_hashes_missing fail "could not list" \
+    bash scripts/check_stage_hashes.sh "$work/no_such.mk"
+
 # Document check: a table with a short row
 printf 'Bad\n===\n\n.. list-table::\n   :header-rows: 1\n\n   * - a\n     - b\n   * - c\n' > "$work/short_row.rst"
 expect docs_table fail "FAIL" python3 scripts/check_docs.py "$work/short_row.rst"
