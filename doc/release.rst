@@ -25,21 +25,26 @@ What the release rests on
      - release 1.2's final database as ``make`` rebuilds it (final DEF MD5
        ``121629958014fd01c2f9d2b697ea4fe4``, the same as r17's)
    * - ECO commit
-     - ``60d71cd`` (the change in ``eco/freeze.patch`` since ``9418239``);
-       the release commit adds the records and documents of this page and
-       is tagged ``v1.3``
+     - ``60d71cd`` (the change in ``eco/freeze.patch`` since ``9418239``)
+   * - Run commit
+     - ``fd8dde5``; the release commit adds the records and documents of
+       this page and the stage-hash fix of ``2805ad0`` (make bookkeeping
+       only: a clean clone of ``2805ad0`` rebuilt both final DEFs with the
+       same MD5s), and is tagged ``v1.3``
    * - Run
-     - r18 (``runs/r18_freeze_eco.rst``), in one build folder that started
-       empty: ``make signoff`` of release 1.2's checkout rebuilt the layout
-       and signed off the base configuration, then ``make freeze-final`` and
-       ``make freeze-signoff SIGNOFF_ARGS=--record`` at ``60d71cd`` built and
-       signed off the ECO
+     - r19 (``runs/r19_release_1_3.rst``): ``make signoff``, without
+       options, from a clean checkout of ``fd8dde5`` into an empty build
+       folder, which rebuilt release 1.2's layout and the ECO and signed
+       off both with their own checks; then the release bars on that build.
+       r18 (``runs/r18_freeze_eco.rst``) describes the ECO and had the same
+       figures
    * - Verdicts
-     - ``SIGNOFF PASS felloe_eq: 30 passed`` and ``SIGNOFF PASS
-       felloe_eq_eco: 30 passed; not applicable: antenna, rebuilt, levels,
-       record``, own checks passed after each; release bars ``SIGNOFF PASS
-       felloe_eq_eco: 31 passed`` and ``SIGNOFF PASS felloe_eq: 30
-       passed``
+     - ``make signoff`` ended with status 0: ``SIGNOFF PASS felloe_eq: 30
+       passed; not applicable: frozen, antenna, rebuilt, levels`` and
+       ``SIGNOFF PASS felloe_eq_eco: 31 passed; not applicable: antenna,
+       rebuilt, levels``, own checks passed after each; release bars
+       ``SIGNOFF PASS felloe_eq: 30 passed`` and ``SIGNOFF PASS
+       felloe_eq_eco: 31 passed``, the ECO's twice (see below)
    * - ECO
      - 58 cells added (10 registers, 43 gates, 5 inverters: the logic
        difference, no repair cell), 5 removed as dead, 0 resized, 0 moved,
@@ -68,18 +73,21 @@ What is signed off and what is open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both configurations passed every check that had something to judge, and
-``signoff/pending`` is empty. The release bars ran on the same build:
-``signoff run signoff/felloe_eq_eco.toml --release`` ended ``SIGNOFF PASS
-felloe_eq_eco: 31 passed; not applicable: antenna, rebuilt, levels`` (record
-18 of 18), and ``signoff run signoff/felloe_eq.toml --release`` ended
-``SIGNOFF PASS felloe_eq: 30 passed; not applicable: frozen, antenna,
-rebuilt, levels`` (record 18 of 18). The whole run was not made as one ``make signoff`` from a
-clean checkout of the release commit: the base ran from release 1.2's
-checkout, whose base stages have the same inputs, and the ECO from
-``60d71cd`` on that build. The notes of release 1.2 below hold for release
-1.3 too, and so does one more: no test shows the core copy of ``FREEZE``
-losing its reset, because ``CTRL`` is always resent before the core accepts
-traffic.
+``signoff/pending`` is empty. In run r19 one ``make signoff`` from a clean
+checkout of ``fd8dde5`` rebuilt both layouts from committed files and signed
+them off. The release bars ran on the same build, in the same checkout:
+``signoff run signoff/felloe_eq.toml --release`` ended ``SIGNOFF PASS
+felloe_eq: 30 passed; not applicable: frozen, antenna, rebuilt, levels``
+(record 18 of 18), and ``signoff run signoff/felloe_eq_eco.toml --release``
+ended ``SIGNOFF PASS felloe_eq_eco: 31 passed; not applicable: antenna,
+rebuilt, levels`` (record 18 of 18). The ECO's database was rebuilt to the
+same final DEF while its first release run was going, by a top-level make
+whose stage hashes differed from the sub-make's (fixed in ``2805ad0``), so
+its release bars ran a second time on the settled build, with the same
+verdict. The notes of release
+1.2 below hold for release 1.3 too, and so does one more: no test shows the
+core copy of ``FREEZE`` losing its reset, because ``CTRL`` is always resent
+before the core accepts traffic.
 
 Release 1.2
 -----------

@@ -306,7 +306,8 @@ Seen and left open
   ``CORE_READY``, where the specification leaves the value open, and every
   ``STATUS`` check keeps 80 cycles from a change in the core, so the
   synchronizer's delay is not measured.
-* As in r17: the rtl check rests 501 of 62,850 points on random cycles; the
+* As in r17: the rtl check rests points on random cycles (493 of 62,820 in
+  the base run, 501 of 62,850 in the ECO's; r17 had 856 of 62,820); the
   DRC deck ran on 114 of 570 windows; the SRAM macros have typical-only
   views and no layout (timing through them, power and IR drop are
   estimates).

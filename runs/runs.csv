@@ -34,3 +34,5 @@ r17,2026-12-22,d5f8e6c,whole sign-off (make signoff from a clean checkout; SIGNO
 r18,2026-12-22,fa84d57,whole sign-off of release 1.2's layout (make signoff into an empty build folder; SIGNOFF PASS; final DEF equal to r17's),15.6,0.0,9.7,0,0,32990
 e01,2026-12-22,60d71cd with test_mode held in the logic difference,ECO final (router; not equivalent to the patched RTL at apb_rdata[1]),10.7,0.0,11.2,0,0,32998
 r18e,2026-12-22,60d71cd,FREEZE ECO on r18's database and its whole sign-off (SIGNOFF PASS; 58 cells added; 5 removed; 0 moved),15.6,0.0,9.7,0,0,32998
+r19,2026-12-22,fd8dde5,whole sign-off of both configurations by one make signoff from a clean checkout (base SIGNOFF PASS; final DEF equal to r17's; release bars SIGNOFF PASS),15.6,0.0,9.7,0,0,32990
+r19e,2026-12-22,fd8dde5,FREEZE ECO built and signed off by the same make signoff (SIGNOFF PASS; final DEF equal to r18e's; release bars SIGNOFF PASS),15.6,0.0,9.7,0,0,32998

@@ -287,7 +287,7 @@ else
     broken route_slack "no routed reports in $reports"
 fi
 
-# Stage hashes: the makefile as release 1.3 had it, reading eco/eco.mk before SHIFT_SDC was set, so that
+# Stage hashes: the Makefile as it was before the fix, reading eco/eco.mk before SHIFT_SDC was set, so that
 # a sub-make hashed one more input for the ECO's layout and final stages; and a makefile that is missing
 python3 - Makefile "$work/hash_order.mk" <<'PYTHON'
 import sys

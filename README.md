@@ -23,49 +23,57 @@ review table are in [doc/](doc/index.rst).
 Release 1.3 is the routed layout of release 1.2 with one functional ECO:
 `CTRL.FREEZE` stops the adaptation and `STATUS.UPDATES_PENDING` tells
 firmware when the updates started before it have landed. Figures come from
-run r18 (`runs/r18_freeze_eco.rst`), made in one build folder that started
-empty: `make signoff` of release 1.2's checkout (`fa84d57`) rebuilt that
-layout bit for bit and signed it off, then `make freeze-final` and
-`make freeze-signoff SIGNOFF_ARGS=--record` at commit `60d71cd` built the
-ECO on it and signed it off. `runs/runs.csv` has every run, `doc/release.rst`
-the releases.
+run r19 (`runs/r19_release_1_3.rst`): one `make signoff`, without options,
+from a clean checkout of commit `fd8dde5` into an empty build folder. It
+rebuilt release 1.2's layout bit for bit, built the ECO on it, and signed
+off both configurations with their own checks; the release bars then ran on
+the same build. Every figure equals that of run r18
+(`runs/r18_freeze_eco.rst`), which describes the ECO. `runs/runs.csv` has
+every run, `doc/release.rst` the releases.
 
 | Target | Required | Measured (ECO) | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV, 22 ps setup uncertainty | 740.7 ps, the ECO aims at +10 ps | met: 45 of 45 slack items in both modes at SS, TT and FF; worst setup +15.6 ps at SS (release 1.2: +15.6) | r18 |
-| Hold at SS and FF, 8 ps uncertainty | met | met: worst +33.3 ps at SS, +9.7 ps at FF | r18 |
-| APB clock, scan shift | 100 MHz | met in both modes | r18 |
-| Port budgets from the mean clock arrival | bp 330, cd 300, dec 300, pt 370 ps, APB 4 ns | met; port registers within 17.2 ps of the mean arrival at SS | r18 |
-| Clock slew at registers (TT) | 60 ps | 26.7 ps at most | r18 |
-| Outline (die) | 1.6 : 1, at most 55,300 um2 | 297.216 x 185.76 um, 55,211 um2, unchanged | r18 |
-| Pins, pass-through order | unchanged by the ECO | frozen pins and pin order pass; the ECO's LEF has release 1.2's pins; `check_pin_order.py` passes on its LEF and DEF | r18 |
-| ECO: start cells moved, removed, added | 0, only what the difference replaces, the difference plus repair | 0 moved, 5 removed (dead after the change), 58 added (the difference: 10 registers, 43 gates, 5 inverters; no repair cell) | r18 |
-| Signal routing | M1 to M7, M8 and M9 power only | no signal wire above M7 | r18 |
-| Static IR drop per rail (bump feed of the integration notes) | at most 3% | VDD 1.17% (8.2 mV), VSS 0.86% (6.0 mV), both at `u_dec4` | r18 |
-| DRC, LVS, router markers | none | 0 | r18 |
-| SLVT cells | at most 28% of the cells | 23.1% (23,132 of 100,289, router's count) | r18 |
-| Sustained rate | at least 0.99 cells per lane per cycle, also with `FREEZE` = 1 | 1.00 in every run that measures it | r18 bench |
-| First output beat | at most 12 cycles after the first raw read | held by the RTL assertion in all runs | r18 bench |
-| Size | about 85,000 placed instances, `LANES` 12 to 24 | `LANES` = 12: 85,091 synthesized cells, 100,289 cells placed (with clock, repair, hold and port buffers, without taps and fill) | r18 |
-| Power, workload run at TT | no bar | 125.38 mW, of which 100.3 mW in the SRAM macros (estimate); release 1.2: 125.37 mW | r18 |
-| Coverage, mutants | the specification's bars; mutants of the new logic killed | met: lines 99.0%, branches 99.2%, mutants 90% (control 75%); five planted faults in the new logic caught; 38 of 40 mutants of the added lines caught, the two survivors not visible at the ports (`eco/mutate_freeze.py`) | r18 |
+| Core clock at SS (0.63 V, 100 C), 5% OCV, 22 ps setup uncertainty | 740.7 ps, the ECO aims at +10 ps | met: 45 of 45 slack items in both modes at SS, TT and FF; worst setup +15.6 ps at SS (release 1.2: +15.6) | r19 |
+| Hold at SS and FF, 8 ps uncertainty | met | met: worst +33.3 ps at SS, +9.7 ps at FF | r19 |
+| APB clock, scan shift | 100 MHz | met in both modes | r19 |
+| Port budgets from the mean clock arrival | bp 330, cd 300, dec 300, pt 370 ps, APB 4 ns | met; port registers within 17.2 ps of the mean arrival at SS | r19 |
+| Clock slew at registers (TT) | 60 ps | 26.7 ps at most | r19 |
+| Outline (die) | 1.6 : 1, at most 55,300 um2 | 297.216 x 185.76 um, 55,211 um2, unchanged | r19 |
+| Pins, pass-through order | unchanged by the ECO | frozen pins and pin order pass; the ECO's LEF has release 1.2's pins; `check_pin_order.py` passes on its LEF and DEF | r19 |
+| ECO: start cells moved, removed, added | 0, only what the difference replaces, the difference plus repair | 0 moved, 5 removed (dead after the change), 58 added (the difference: 10 registers, 43 gates, 5 inverters; no repair cell) | r19 |
+| Signal routing | M1 to M7, M8 and M9 power only | no signal wire above M7 | r19 |
+| Static IR drop per rail (bump feed of the integration notes) | at most 3% | VDD 1.17% (8.2 mV), VSS 0.86% (6.0 mV), both at `u_dec4` | r19 |
+| DRC, LVS, router markers | none | 0 | r19 |
+| SLVT cells | at most 28% of the cells | 23.1% (23,132 of 100,289, router's count) | r19 |
+| Sustained rate | at least 0.99 cells per lane per cycle, also with `FREEZE` = 1 | 1.00 in every run that measures it | r19 bench |
+| First output beat | at most 12 cycles after the first raw read | held by the RTL assertion in all runs | r19 bench |
+| Size | about 85,000 placed instances, `LANES` 12 to 24 | `LANES` = 12: 85,091 synthesized cells, 100,289 cells placed (with clock, repair, hold and port buffers, without taps and fill) | r19 |
+| Power, workload run at TT | no bar | 125.38 mW, of which 100.3 mW in the SRAM macros (estimate); release 1.2: 125.37 mW | r19 |
+| Coverage, mutants | the specification's bars; mutants of the new logic killed | met: lines 99.0%, branches 99.2%, mutants 90% (control 75%); five planted faults in the new logic caught; 38 of 40 mutants of the added lines caught, the two survivors not visible at the ports (`eco/mutate_freeze.py`) | r19 |
 
 ## Status
 
-**Signed off, base and ECO.** In r18 the base configuration
-(`signoff/felloe_eq.toml`, release 1.2's layout) ended `SIGNOFF PASS` with
-30 checks passed, and the ECO's configuration (`signoff/felloe_eq_eco.toml`)
-ended `SIGNOFF PASS` with 30 passed and antenna, rebuilt, levels and record
-not applicable; the own checks passed after each. `signoff/pending` is
-empty. The release bars on the same build then ended `SIGNOFF PASS
-felloe_eq_eco: 31 passed` for the ECO and `SIGNOFF PASS felloe_eq: 30
-passed` for the base. The run was not one `make signoff` from a clean
-checkout of a single commit, as `doc/release.rst` says: the base ran from
-release 1.2's checkout, whose base stages have the same inputs, and the ECO
-from `60d71cd` on the same build. Release 1.3 is tagged `v1.3`. CI (`make ci`) runs the source checks and the flow side by side; a clean
-clone of `4db6f12` passed 26 of 26 steps in 16.4 minutes on an idle machine,
-and earlier clones 20 and 28 minutes with a sign-off run sharing it (step
-times in the run record).
+**Signed off, base and ECO.** In r19, `make signoff` from a clean checkout
+of `fd8dde5` ended with status 0: the base configuration
+(`signoff/felloe_eq.toml`, release 1.2's layout) `SIGNOFF PASS felloe_eq:
+30 passed` (not applicable: frozen, antenna, rebuilt, levels), the ECO's
+configuration (`signoff/felloe_eq_eco.toml`) `SIGNOFF PASS felloe_eq_eco:
+31 passed` (not applicable: antenna, rebuilt, levels), and the own checks
+after each passed. The release bars on the same build ended `SIGNOFF PASS
+felloe_eq: 30 passed` and `SIGNOFF PASS felloe_eq_eco: 31 passed`, the
+ECO's twice: once while a later top-level make rebuilt its database to
+the same final DEF, and again on the settled build. `signoff/pending` is empty. Release 1.3 is
+tagged `v1.3`.
+
+In that run the ECO's layout was built more than once, to the same final
+DEF each time: its stage hashes named the shift SDC only in a sub-make.
+Commit `2805ad0` fixes the Makefile and adds `make stage-hashes`, which
+compares every stage's hash inputs at the top level and in a sub-make. CI
+(`make ci`) runs the source checks and the flow side by side; a clean clone
+of `2805ad0` passed 27 of 27 steps in 21.6 minutes with a sign-off run
+sharing the machine, and rebuilt both final DEFs with r19's MD5s; a clean
+clone of `4db6f12` passed 26 of 26 in 16.4 minutes on an idle machine (step
+times in the run records).
 
 The ECO leaves the frozen design's RTL, testbench, model, constraints and
 scripts as they are. `eco/freeze.patch` changes a copy of the sources,
@@ -79,8 +87,8 @@ bounds the cells moved, removed and added.
 
 Open, and said so in the run record: the SRAM macros have typical-only
 timing and no layout, so figures that involve them (paths through them,
-power, IR drop) are estimates; the rtl check compares 501 of 62,850 points
-by 20,000 random cycles rather than by proof; the DRC deck ran on 114 of
+power, IR drop) are estimates; the rtl check compares 493 of 62,820 points
+(base) and 501 of 62,850 (ECO) by 20,000 random cycles rather than by proof; the DRC deck ran on 114 of
 the die's 570 windows, which the command draws; two mutants remain that no
 test of this RTL reaches (`tb/README.rst`); no test shows the core copy of
 `FREEZE` losing its reset, because `CTRL` is always resent before the core
@@ -121,6 +129,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs two lanes side by side. One runs the model's spot checks, the
 vector and feed point generators against their committed output, the
+stage hashes at the top level and in a sub-make (`make stage-hashes`), the
 bench, coverage and mutants through `signoff run --only`, the bench with the
 probe, the four-state reset check, and the patched copy of the ECO with its
 bench. The other runs the flow at full size from synthesis through detailed
