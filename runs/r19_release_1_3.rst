@@ -192,6 +192,11 @@ seconds:
        35, freeze-equiv 139, equiv 28, pin-order 1, layout-check 84,
        scan-shift 16, selftest 137
 
+A clean clone of the release commit ``ae96766`` ran ``.ci/run`` in the same
+way from 23:25 to 23:42 on an otherwise idle machine: 27 of 27 steps in
+1,018 s (sources lane 746 s, flow lane 1,018 s; mutants 642, early 149,
+freeze-equiv 154, selftest 148, the ECO's layout and final database 120).
+
 Seen and left open
 ------------------
 

@@ -70,10 +70,10 @@ DEF each time: its stage hashes named the shift SDC only in a sub-make.
 Commit `2805ad0` fixes the Makefile and adds `make stage-hashes`, which
 compares every stage's hash inputs at the top level and in a sub-make. CI
 (`make ci`) runs the source checks and the flow side by side; a clean clone
-of `2805ad0` passed 27 of 27 steps in 21.6 minutes with a sign-off run
-sharing the machine, and rebuilt both final DEFs with r19's MD5s; a clean
-clone of `4db6f12` passed 26 of 26 in 16.4 minutes on an idle machine (step
-times in the run records).
+of the release commit `ae96766` passed 27 of 27 steps in 17.0 minutes on an
+otherwise idle machine, and one of `2805ad0` passed 27 of 27 in 21.6
+minutes with a sign-off run sharing the machine and rebuilt both final DEFs
+with r19's MD5s (step times in `runs/r19_release_1_3.rst`).
 
 The ECO leaves the frozen design's RTL, testbench, model, constraints and
 scripts as they are. `eco/freeze.patch` changes a copy of the sources,
