@@ -17,7 +17,6 @@ export SHIFT_SDC
 # a sub-make, which gets SHIFT_SDC from the environment, then hashes the same inputs as the top level.
 include tools/tools.mk
 include verify.mk
-include eco/eco.mk
 
 # Top-level parameters for sizing runs, such as SYNTH_PARAMETERS=LANES=12
 SYNTH_PARAMETERS ?=
@@ -219,11 +218,9 @@ views: $(BUILD)/final.gds $(VIEW_SCRIPTS)
 # Sign-off on the final DEF and GDS, and a quick timing look between layouts
 # Options for the whole run, such as SIGNOFF_ARGS=--record
 SIGNOFF_ARGS ?=
-# The frozen layout of release 1.2 and the FREEZE ECO on it are both signed off, each with its own checks.
-signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
+signoff: $(BUILD)/final.gds
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff.status
 	$(MAKE) own-checks; echo $$? >> $(BUILD)/signoff.status
-	$(MAKE) freeze-signoff; echo $$? >> $(BUILD)/signoff.status
 	! grep -qv '^0$$' $(BUILD)/signoff.status
 SIGNOFF_QUICK_OUT ?= build/signoff/$(DESIGN)-quick
 signoff-quick: $(BUILD)/final.gds
@@ -231,15 +228,11 @@ signoff-quick: $(BUILD)/final.gds
 
 # Continuous integration
 # Each step is NAME=COMMAND; other makefiles' steps can be added to CI_STEPS. The checks of the sources run in
-# one lane beside the flow's lane, which takes the ECO last. The patched copy is made first in the checks'
-# lane, long before the flow's lane reaches the ECO.
+# one lane beside the flow's lane.
 CI_STEPS += "place=$(MAKE) place" "check=$(MAKE) check" "early=$(MAKE) early" "cts=$(MAKE) cts" \
 	"route=$(MAKE) route" "route-check=$(MAKE) route-check" "equiv-final=$(MAKE) equiv-final"
-CI_FREEZE_SOURCES := "freeze-src=$(MAKE) freeze-src" "freeze-bench=$(MAKE) freeze-bench"
-CI_FREEZE_LAYOUT := "freeze-layout=$(MAKE) freeze-layout" "freeze-route-check=$(MAKE) freeze-route-check" \
-	"freeze-final=$(MAKE) freeze-final" "freeze-equiv=$(MAKE) freeze-equiv"
 ci:
-	bash scripts/ci_steps.sh $(CI_FREEZE_SOURCES) $(CI_PRE) -- $(CI_STEPS) $(CI_FREEZE_LAYOUT) $(CI_POST)
+	bash scripts/ci_steps.sh $(CI_PRE) -- $(CI_STEPS) $(CI_POST)
 
 clean:
 	rm -rf $(BUILD)

@@ -58,16 +58,16 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
-      "+test=slow_default",
-      "+test=slow_lossless",
+      "+test=slow_default,slow_lossless",
       "+test=reset_core +seed=3",
       "+test=reset_apb",
       "+test=apb_race",
-      "+test=extremes",
-      "+test=boundaries",
+      "+test=boundaries,extremes",
       "+test=tags",
-      "+test=versions",
-      "+test=ctrl_reset"
+      "+test=versions,freeze_drain",
+      "+test=ctrl_reset",
+      "+test=freeze_hold,freeze_toggle",
+      "+test=freeze_reset,freeze_stream"
     ]
   },
   "spec": "doc/specification.rst",

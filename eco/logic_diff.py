@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Logic difference between a resynthesized netlist and the frozen layout's netlist"""
+"""Logic difference between a resynthesized netlist and a routed layout's netlist"""
 import argparse
 import glob
 import gzip

@@ -271,6 +271,7 @@ class Slot:
         self.age = None
         self.freed_by = None
         self.claim = None
+        self.frozen = False
 
 
 class Core:
@@ -281,6 +282,8 @@ class Core:
         self.alternates = {}
         self.ctrl = 0
         self.mode = 0
+        self.freeze = 0
+        self.ready = False
         self.ctx_block = 0
         self.dropped = 0
         self.stale = 0
@@ -294,6 +297,8 @@ class Core:
         self.histogram = {}
         self.saturations = {}
         self.updates = 0
+        self.frozen = 0
+        self.frozen_changes = 0
         self.epoch = 0
         self.freed = 0
         self.written = {}
@@ -358,6 +363,7 @@ class Core:
             return 'drop', slot.section
         slot.state = 'update'
         slot.claim = (item, states)
+        slot.frozen = bool(self.freeze)
         self.log.append(('claim', item, tag))
         return 'claim', slot.section
 
@@ -371,20 +377,31 @@ class Core:
             self.histogram[q] = self.histogram.get(q, 0) + count
         block = record['block']
         before = self.contexts[block]
+        slot.state = 'free'
+        self.freed += 1
+        slot.freed_by = (self.freed, 'update', item)
+        slot.claim = None
+
+        # a frozen pass frees its slot and writes nothing
+        if slot.frozen:
+            self.frozen += 1
+            if write_back(before, sum_c, sum_m) != before:
+                self.frozen_changes += 1
+            self.log.append(('frozen', item, block))
+            return None
         after = write_back(before, sum_c, sum_m, self.saturations)
         if racing_reset:
             self.alternates[block] = before
         self.contexts[block] = after
         self.updates += 1
-        slot.state = 'free'
-        self.freed += 1
-        slot.freed_by = (self.freed, 'update', item)
-        slot.claim = None
         self.log.append(('update', item, block))
         return block
 
     def _slot_of(self, section):
         return next((s for s in self.slots if s.section == section and s.state != 'free'), None)
+
+    def updates_pending(self):
+        return int(any(s.state == 'update' and not s.frozen for s in self.slots))
 
     def slot_states(self):
         return [(s.state, s.section, s.tag, s.age) for s in self.slots]
@@ -401,15 +418,18 @@ class Core:
         self.dropped = 0
         self.stale = 0
         self.tags = 0
-        self.mode = self.ctrl
+        self.ctrl_arrived()
+        self.ready = False
         self.epoch += 1
 
     def reset_apb(self):
         self.ctrl = 0
         self.ctx_block = 0
+        self.ready = False
 
     def ctrl_arrived(self):
-        self.mode = self.ctrl
+        self.mode = self.ctrl & 1
+        self.freeze = (self.ctrl >> 1) & 1
 
     def output_done(self, section):
         self.outputs[self.sections[section]['output']]['done'] = True
@@ -419,7 +439,8 @@ class Core:
         """Returns the expected apb_slverr"""
         addr &= 0xFFC
         if addr == CTRL:
-            self.ctrl = data & 1
+            self.ctrl = data & 3
+            self.ready = False
         elif addr == CTX_BLOCK:
             self.ctx_block = data & 0xFF
         elif CTX_DATA <= addr < CTX_DATA + 64:
@@ -469,5 +490,11 @@ class Core:
                 alternate = self.alternates[block].words()[index]
             return value, alternate, 0
         if addr == STATUS:
-            raise ScenarioError('STATUS is polled, not read')
+            return self.status(), None, 0
         return 0, None, 1
+
+    def status(self):
+        """STATUS as the core stands, CORE_READY as last confirmed by a poll"""
+        if self.core_in_reset:
+            return 0
+        return int(self.ready) | (self.updates_pending() << 1)

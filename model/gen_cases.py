@@ -20,6 +20,14 @@ GATE_KINDS = {'BPF': 1, 'BPL': 2, 'DECF': 3, 'DECL': 4, 'CDF': 5, 'CDL': 6, 'APB
 # Write-back of an update lands within this many cycles of its last corrected beat
 WRITE_BACK_MARGIN = 64
 
+# UPDATES_PENDING and CORE_READY reach the APB side within this many cycles of a change in the core (a few
+# pclk cycles through the synchronizer, with margin)
+PENDING_LAG = 80
+
+# Hold of the last corrected beat after the read that shows UPDATES_PENDING = 1 in freeze_drain. Without
+# the drain poll the write-back would then land in the middle of the context read that follows.
+DRAIN_HOLD = 400
+
 # Context words that hold thresholds alone
 THRESHOLD_WORDS = (13, 14)
 
@@ -138,6 +146,17 @@ class Scenario:
         self.guards = []
         self.given_up_at = {}
         self.apb_epoch = 0
+        self.ctrl_pending = []
+        self.freeze_since = None
+        self.last_claim = None
+        self.passes = {}
+        self.unfrozen = []
+        self.pending_reads = {}
+        self.pending_cleared = None
+        self.last_zero = None
+        self.apb_release = None
+        self.core_reset = None
+        self.drains = []
 
     def require(self, first, second, weight, reason):
         self.requires.append((first, second, weight, reason))
@@ -157,7 +176,7 @@ class Scenario:
     def section(self, block, data, gates=(), pair=None):
         index = len(self.bp)
         item = {'block': block, 'data': data, 'gates': self._resolve(gates), 'pair': pair,
-                'epoch': self.core.epoch, 'index': index}
+                'epoch': self.core.epoch, 'index': index, 'passes': self.passes.get(block, (0, 0))}
         self.bp.append(item)
         if pair is not None:
             self.cd[pair[0]]['paired'] = (index, pair[1])
@@ -233,10 +252,41 @@ class Scenario:
             for taker, tags, epoch in self.guards:
                 if epoch == self.core.epoch and item['tag'] in tags:
                     self.require(('BPF', taker), ('CDL', index), 0, f'cd {index} must free its slot after section {taker}')
+            if outcome == 'claim':
+                self._freeze_order(index)
+                self.last_claim = index
+                if not self.core.freeze:
+                    self.unfrozen.append(index)
+                    if self.last_zero is not None:
+                        self.require(self.last_zero, node, 0,
+                                     f'cd {index} claims with FREEZE = 0 after UPDATES_PENDING read 0')
         return outcome
 
+    def _freeze_order(self, index):
+        """A claim takes FREEZE as the core holds it, so it must fall outside every transfer that changes it"""
+        node = ('CDF', index)
+        value = self.core.freeze
+        changing = [start for start, pending in self.ctrl_pending if pending != value]
+        if changing:
+            self.require(node, changing[0], 1, f'cd {index} claims with FREEZE = {value} before CTRL changes it')
+        if self.freeze_since is not None:
+            self.require(self.freeze_since, node, 1, f'cd {index} claims with FREEZE = {value} after CORE_READY')
+
+    def _freeze_change(self, start, value):
+        """A transfer that changes FREEZE starts after the claims made so far"""
+        if value != self.core.freeze and self.last_claim is not None:
+            self.require(('CDF', self.last_claim), start, 1,
+                         f'{start} changes FREEZE after the claim of cd {self.last_claim}')
+        self.ctrl_pending.append((start, value))
+
     def cd_last(self, index, racing_reset=False):
+        for op in self.pending_reads.pop(index, []):
+            self.require(('APB', op), ('CDL', index), 0, f'cd {index} stays open until STATUS read {op}')
         block = self.core.cd_last(index, racing_reset)
+        entry = self.core.log[-1]
+        if entry[0] in ('update', 'frozen') and entry[1] == index:
+            written, frozen = self.passes.get(entry[2], (0, 0))
+            self.passes[entry[2]] = (written + (entry[0] == 'update'), frozen + (entry[0] == 'frozen'))
         if block is not None:
             node = ('CDL', index)
             for section in self.allocs.get(block, []):
@@ -268,6 +318,8 @@ class Scenario:
         index, item = self._apb(0, addr, data, gates)
         block = self.core.ctx_block
         item['err'] = self.core.apb_write(addr, data)
+        if (addr & 0xFFC) == CTRL:
+            self._freeze_change(('APBS', index), (data >> 1) & 1)
         if CTX_DATA <= (addr & 0xFFC) < CTX_DATA + 64 and not item['err']:
             if commuting:
                 assert (addr - CTX_DATA) // 4 in THRESHOLD_WORDS
@@ -294,6 +346,7 @@ class Scenario:
             self.counter_reads.append(index)
         if CTX_DATA <= (addr & 0xFFC) < CTX_DATA + 64 and not err:
             block = self.core.ctx_block
+            item['passes'] = self.passes.get(block, (0, 0))
             for cd_item in self.updates.get(block, []):
                 self.require(('CDL', cd_item), ('APBS', index), WRITE_BACK_MARGIN, f'context read {index} after update cd {cd_item}')
             self.ctx_reads.setdefault(block, []).append(index)
@@ -302,6 +355,50 @@ class Scenario:
     def apb_poll(self, addr, mask, value, gates=()):
         index, item = self._apb(2, addr, 0, gates, mask=mask)
         item['exp'] = value
+        return index
+
+    def read_status(self, gates=()):
+        """STATUS read, checking UPDATES_PENDING and bits 31:2, and CORE_READY where a poll fixed it"""
+        index, item = self._apb(1, STATUS, 0, gates)
+        item['exp'] = self.core.status()
+        node = ('APBS', index)
+        if self.core.core_in_reset:
+            self.require(self.core_reset, node, PENDING_LAG, f'STATUS read {index} inside the core reset')
+            return index
+        if not self.core.ready:
+            item['mask'] = 0xFFFFFFFE
+
+        # pending: every open unfrozen pass was claimed well before and stays open past the read
+        if item['exp'] & 2:
+            for slot in self.core.slots:
+                if slot.state == 'update' and not slot.frozen:
+                    claim = slot.claim[0]
+                    self.require(('CDF', claim), node, PENDING_LAG, f'STATUS read {index} after the claim of cd {claim}')
+                    self.pending_reads.setdefault(claim, []).append(index)
+            if self.apb_release is not None:
+                self.require(self.apb_release, node, PENDING_LAG, f'STATUS read {index} after the APB reset')
+            return index
+
+        # none pending: every unfrozen write-back has landed, and no unfrozen claim comes before the read ends
+        for cd_item in self.unfrozen:
+            self.require(('CDL', cd_item), node, WRITE_BACK_MARGIN + PENDING_LAG,
+                         f'STATUS read {index} after the write-back of cd {cd_item}')
+        if self.pending_cleared is not None:
+            self.require(self.pending_cleared, node, PENDING_LAG, f'STATUS read {index} after the core reset')
+        self.last_zero = ('APB', index)
+        return index
+
+    def drain_updates(self, gates=()):
+        """Poll until UPDATES_PENDING = 0, which ends only after the write-backs of the open passes have landed"""
+        if self.core.updates_pending():
+            raise ScenarioError('drain poll while an unfrozen pass is open in the model')
+        index = self.apb_poll(STATUS, 2, 0, gates)
+        for cd_item in self.unfrozen:
+            self.require(('CDF', cd_item), ('APBS', index), PENDING_LAG, f'drain poll {index} after the claim of cd {cd_item}')
+            self.drains.append((cd_item, index))
+        self.unfrozen = []
+        self.pending_cleared = None
+        self.last_zero = ('APB', index)
         return index
 
     def write_context(self, block, ctx, gates=()):
@@ -323,15 +420,27 @@ class Scenario:
 
     def wait_core_ready(self, gates=()):
         index = self.apb_poll(STATUS, 1, 1, gates)
+        before = self.core.freeze
         self.core.ctrl_arrived()
+        self.core.ready = True
+        if self.core.freeze != before:
+            self.freeze_since = ('APB', index)
+        self.ctrl_pending = []
         return index
 
-    def setup(self, contexts, lossless=False):
+    def set_ctrl(self, value, gates=()):
+        """Write CTRL and wait until the core holds it"""
+        self.apb_write(CTRL, value, gates)
+        return self.wait_core_ready()
+
+    def setup(self, contexts, lossless=False, freeze=False):
         """Write the blocks' contexts and wait for the core"""
         for block, ctx in contexts.items():
             self.write_context(block, ctx)
-        if lossless:
-            self.apb_write(CTRL, 1)
+        if lossless or freeze:
+            self.apb_write(CTRL, (1 if lossless else 0) | (2 if freeze else 0))
+        if freeze:
+            self.apb_read(CTRL)
         return self.wait_core_ready()
 
     # resets and windows
@@ -351,12 +460,22 @@ class Scenario:
                     if cd_item != racing and self.cd[cd_item]['epoch'] == self.core.epoch:
                         self.require(('CDL', cd_item), ('RSTA', index), WRITE_BACK_MARGIN,
                                      f'update cd {cd_item} lands before reset {index}')
+            # the core takes CTRL again before either port opens, and the open passes are lost
             self.core.reset_core()
+            self.core_reset = ('RSTA', index)
+            self.pending_cleared = ('RSTA', index)
+            self.unfrozen = []
+            self.pending_reads = {}
             self.guards = []
             self.counter_events = []
+            self.ctrl_pending = []
+            self.freeze_since = None
+            self.last_claim = None
         else:
             self.core.reset_apb()
             self.apb_epoch += 1
+            self.apb_release = ('RSTR', index)
+            self._freeze_change(('RSTA', index), 0)
         return index
 
     def window(self, start, end):
@@ -413,6 +532,10 @@ class Scenario:
                 add((kind, index), ('RSTA', r), 1 + delay)
         for first, second in self.hardware:
             add(first, second, 1)
+
+        # a drain poll ends after the write-back has landed, which the margin stands for
+        for cd_item, poll in self.drains:
+            add(('CDL', cd_item), ('APB', poll), WRITE_BACK_MARGIN)
         return edges
 
     def check_order(self):
@@ -451,12 +574,12 @@ def blocks_for(rng, count):
     return rng.sample(range(1, 256), count)
 
 
-def run_workload(sc):
+def run_workload(sc, freeze=False):
     rng = sc.rng
     blocks = blocks_for(rng, 4)
     channels = {b: make_channel(rng) for b in blocks}
     contexts = {b: channel_context(rng, channels[b]) for b in blocks}
-    ready = sc.setup(contexts)
+    ready = sc.setup(contexts, freeze=freeze)
     count = 16
     data = [Section(rng, channels[blocks[i % 4]]) for i in range(count)]
     cds = {}
@@ -1021,6 +1144,232 @@ def run_versions(sc):
     sc.watchdog = 60000
 
 
+def run_freeze_hold(sc):
+    rng = sc.rng
+    blocks = blocks_for(rng, 4)
+    channels = {b: make_channel(rng) for b in blocks}
+    contexts = {b: channel_context(rng, channels[b]) for b in blocks}
+    ready = sc.setup(contexts, lossless=True, freeze=True)
+
+    # every section waits for a frozen update to free its slot, and sees its block unchanged
+    last = slow_stream(sc, blocks, channels, ready, lossless=True)
+
+    # UPDATES_PENDING stays 0 while a frozen pass is held open
+    held = sc.section(blocks[0], Section(rng, channels[blocks[0]]), [gate('CDL', last, WRITE_BACK_MARGIN)])
+    sc.equalized(held)
+    last = sc.corrected(held, gates=[gate('DECL', held, 30)])
+    sc.cd_first(last)
+    status = sc.read_status([gate('CDF', last, PENDING_LAG)])
+    sc.cd[last]['last_gate'] = ('APB', status, 0)
+    sc.cd_last(last)
+    sc.read_counters([gate('CDL', last, WRITE_BACK_MARGIN)])
+    for b in blocks:
+        sc.read_context(b)
+    sc.watchdog = 60000
+
+
+# FREEZE written during each pass (before its last beat) and after it, in pass order. Claims alternate
+# between 0 and 1 except around pass 3, which clears FREEZE during the pass and sets it again after.
+FREEZE_PLAN = (((1,), ()), ((0,), ()), ((), (1,)), ((0,), (1,)), ((), (0,)), ((1,), ()), ((0,), ()),
+               ((1, 0), ()))
+
+
+def run_freeze_toggle(sc):
+    rng = sc.rng
+    blocks = blocks_for(rng, 4)
+    channels = {b: make_channel(rng) for b in blocks}
+    contexts = {b: channel_context(rng, channels[b]) for b in blocks}
+    ready = sc.setup(contexts)
+    count = len(FREEZE_PLAN)
+    s = [sc.section(blocks[i], Section(rng, channels[blocks[i]]), [gate('APB', ready)] if i == 0 else [])
+         for i in range(4)]
+    after = None
+    last = None
+    for k, (during, later) in enumerate(FREEZE_PLAN):
+        sc.equalized(s[k])
+        gates = [gate('DECL', s[k], rng.randint(30, 60))]
+
+        # start the passes once the first four sections are out, so that a claim can follow the
+        # previous pass's last beat at once, before that pass's write-back
+        if k == 0:
+            gates.append(gate('DECL', s[3], 0))
+        if after is not None:
+            gates.append(gate('APB', after, 0))
+        last = sc.corrected(s[k], gates=gates)
+        sc.cd_first(last)
+
+        # change FREEZE while the pass runs, and hold its last beat until the core has the value
+        if during:
+            poll = None
+            for n, value in enumerate(during):
+                poll = sc.set_ctrl(2 * value, [gate('CDF', last, 20)] if n == 0 else [])
+            sc.cd[last]['last_gate'] = ('APB', poll, 0)
+        sc.cd_last(last)
+
+        # change FREEZE between this pass and the next claim
+        after = None
+        for n, value in enumerate(later):
+            after = sc.set_ctrl(2 * value, [gate('CDL', last, 0)] if n == 0 else [])
+        if k + 4 < count:
+            b = blocks[(k + 4) % 4]
+            s.append(sc.section(b, Section(rng, channels[b]), [gate('CDL', last, WRITE_BACK_MARGIN)]))
+    sc.read_counters([gate('CDL', last, WRITE_BACK_MARGIN)])
+    for b in blocks:
+        sc.read_context(b)
+    sc.watchdog = 60000
+
+
+def run_freeze_reset(sc):
+    rng = sc.rng
+    blocks = blocks_for(rng, 4)
+    a, b, c, d = blocks
+    channels = {x: make_channel(rng) for x in blocks}
+    contexts = {x: channel_context(rng, channels[x]) for x in blocks}
+    ready = sc.setup(contexts, freeze=True)
+
+    def section(block, gates=()):
+        return sc.section(block, Section(rng, channels[block]), gates)
+
+    # rewrite block a by APB while frozen passes of a run
+    s = [section(a, [gate('APB', ready)]), section(b), section(a), section(c)]
+    sc.equalized(s[0])
+    p0 = sc.corrected(s[0], gates=[gate('DECL', s[0], 30)])
+    sc.cd_first(p0)
+    rewrite = sc.write_context(a, channel_context(rng, channels[a]), [gate('CDF', p0, 10), gate('BPF', s[2], 0)])
+    sc.cd_last(p0)
+    sc.equalized(s[1])
+    p1 = sc.answer(s[1], gates=[gate('DECL', s[1], 30)])
+    sc.equalized(s[2])
+    p2 = sc.corrected(s[2], gates=[gate('DECL', s[2], 30)], last_gate=gate('APB', rewrite + 8, 0))
+    sc.cd_first(p2)
+    sc.cd_last(p2)
+    rewritten = len(sc.apb) - 1
+
+    # core reset alone around the write-back of a frozen pass of a, with sections in flight
+    s.append(section(a, [gate('APB', rewritten, 0), gate('CDL', p0, WRITE_BACK_MARGIN)]))
+    s.append(section(d, [gate('CDL', p1, WRITE_BACK_MARGIN)]))
+    sc.equalized(s[3])
+    p3 = sc.answer(s[3], gates=[gate('DECL', s[3], 30)])
+    sc.equalized(s[4])
+    p4 = sc.corrected(s[4], gates=[gate('DECL', s[4], 30)])
+    sc.cd_first(p4)
+    s.append(section(b, [gate('CDL', p2, WRITE_BACK_MARGIN)]))
+    r = sc.reset('core', [gate('CDL', p4, 33), gate('CDL', p3, WRITE_BACK_MARGIN)], 200, 30, racing=p4, jitter=8)
+
+    # first cycle after the reset: CTRL keeps FREEZE, a first beat and a stale tag wait for the resent CTRL
+    sc.apb_read(CTRL, [gate('RSTR', r, 0)])
+    s.append(section(b, [gate('RSTR', r, 3)]))
+    sc.answer(tag=77, gates=[gate('RSTR', r, 3)])
+    sc.wait_core_ready()
+    s.append(section(c))
+    s.append(section(d))
+    sc.equalized(s[7])
+    p7 = sc.answer(s[7], gates=[gate('DECL', s[7], 30)])
+
+    # APB reset alone during a frozen pass, whose last beat waits until the core has FREEZE = 0
+    sc.equalized(s[8])
+    p8 = sc.corrected(s[8], gates=[gate('DECL', s[8], 30)])
+    sc.cd_first(p8)
+    q = sc.reset('apb', [gate('CDF', p8, 20)], 20, 300)
+    sc.apb_read(CTRL, [gate('APBUP', q, 0)])
+    s.append(section(a, [gate('RSTR', q, 0), gate('CDL', p7, WRITE_BACK_MARGIN)]))
+    back = sc.wait_core_ready()
+
+    # the frozen pass is still not counted as pending with FREEZE = 0 in the core
+    idle = sc.read_status([gate('APB', back, 0)])
+    sc.cd[p8]['last_gate'] = ('APB', idle, 0)
+    sc.cd_last(p8)
+
+    # updates land again
+    last = None
+    for i in (9, 10):
+        sc.equalized(s[i])
+        last = sc.answer(s[i], gates=[gate('DECL', s[i], 30)])
+    s.append(section(d, [gate('CDL', last, WRITE_BACK_MARGIN)]))
+    sc.equalized(s[11])
+    last = sc.answer(s[11], gates=[gate('DECL', s[11], 30)])
+    sc.read_counters([gate('CDL', last, WRITE_BACK_MARGIN)])
+    for x in blocks:
+        sc.read_context(x)
+    sc.watchdog = 60000
+
+
+def run_freeze_drain(sc):
+    rng = sc.rng
+    blocks = blocks_for(rng, 4)
+    a, b, c, d = blocks
+    channels = {x: make_channel(rng) for x in blocks}
+    contexts = {x: channel_context(rng, channels[x]) for x in blocks}
+    ready = sc.setup(contexts)
+
+    def section(block, gates=()):
+        return sc.section(block, Section(rng, channels[block]), gates)
+
+    # an unfrozen pass of a whose corrected data stalls between beats and holds its last beat
+    s = [section(a, [gate('APB', ready)]), section(b), section(c), section(d)]
+    sc.equalized(s[0])
+    p0 = sc.corrected(s[0], gates=[gate('DECL', s[0], 30)], stalls=(24, 24, 60, 0))
+    sc.cd_first(p0)
+
+    # firmware stops the adaptation: FREEZE = 1, CORE_READY, then UPDATES_PENDING until the pass lands
+    sc.apb_write(CTRL, 2, [gate('CDF', p0, 20)])
+    sc.wait_core_ready()
+    pending = sc.read_status([gate('CDF', p0, PENDING_LAG)])
+    sc.cd[p0]['last_gate'] = ('APB', pending, DRAIN_HOLD)
+    sc.cd_last(p0)
+    sc.drain_updates()
+
+    # the context holds the update, and the firmware's context replaces it
+    sc.read_context(a)
+    sc.write_context(a, channel_context(rng, channels[a]))
+    written = len(sc.apb) - 1
+
+    # frozen passes of the other blocks, the first held open while UPDATES_PENDING reads 0
+    for section_index in (1, 2, 3):
+        sc.equalized(s[section_index])
+    p1 = sc.corrected(s[1], gates=[gate('DECL', s[1], 30)])
+    sc.cd_first(p1)
+    idle = sc.read_status([gate('CDF', p1, PENDING_LAG), gate('APB', written, 0)])
+    sc.cd[p1]['last_gate'] = ('APB', idle, 0)
+    sc.cd_last(p1)
+    sc.answer(s[2], gates=[gate('DECL', s[2], 30)])
+    p3 = sc.answer(s[3], gates=[gate('DECL', s[3], 30)])
+
+    # frozen passes of a see the written context and leave it as written
+    s.append(section(a, [gate('APB', written, 0), gate('CDL', p3, WRITE_BACK_MARGIN)]))
+    s.append(section(a))
+    last = None
+    for i in (4, 5):
+        sc.equalized(s[i])
+        last = sc.answer(s[i], gates=[gate('DECL', s[i], 30)])
+    sc.read_context(a, [gate('CDL', last, 0)])
+
+    # an unfrozen pass open at a core reset is lost, and UPDATES_PENDING reads 0 during and after it
+    resumed = sc.set_ctrl(0)
+    s.append(section(c, [gate('APB', resumed, 0)]))
+    sc.equalized(s[6])
+    p6 = sc.corrected(s[6], gates=[gate('DECL', s[6], 30)])
+    sc.cd_first(p6)
+    pending = sc.read_status([gate('CDF', p6, PENDING_LAG)])
+    r = sc.reset('core', [gate('APB', pending, 0)], 600, 30)
+    sc.cd[p6]['last_gate'] = ('RSTR', r, 0)
+    sc.core.core_in_reset = True
+    sc.read_status([gate('RSTA', r, PENDING_LAG)])
+    sc.core.core_in_reset = False
+    back = sc.wait_core_ready([gate('RSTR', r, 0)])
+    after = sc.read_status()
+
+    # updates land again, and UPDATES_PENDING falls after the last one
+    s.append(section(d, [gate('APB', after, 0)]))
+    sc.equalized(s[7])
+    last = sc.answer(s[7], gates=[gate('DECL', s[7], 30)])
+    sc.read_status([gate('CDL', last, WRITE_BACK_MARGIN + PENDING_LAG)])
+    sc.read_counters()
+    for x in blocks:
+        sc.read_context(x)
+    sc.watchdog = 60000
+
+
 RUNS = {
     'workload': run_workload,
     'backpressure': run_backpressure,
@@ -1034,6 +1383,11 @@ RUNS = {
     'tags': run_tags,
     'versions': run_versions,
     'ctrl_reset': run_ctrl_reset,
+    'freeze_hold': run_freeze_hold,
+    'freeze_toggle': run_freeze_toggle,
+    'freeze_reset': run_freeze_reset,
+    'freeze_stream': lambda sc: run_workload(sc, freeze=True),
+    'freeze_drain': run_freeze_drain,
 }
 
 
@@ -1090,10 +1444,19 @@ def emit(sc, folder):
         if not item['drop']:
             cd_data += corrected_beats(item['states'])
 
+    # In a run with frozen passes, each expected section and context read names the update passes of its
+    # block that came before it, written and frozen, for the mismatch report.
+    def passes_word(passes):
+        if not core.frozen:
+            return 0
+        written, frozen = passes
+        return (min(frozen, 255) << 8) | (min(written, 255) << 16)
+
     out_items = []
     dec_data = []
     for output in core.outputs:
-        out_items += [output['tag'], output['epoch'], 1 if output['cut'] else 0, output['section']]
+        note = passes_word(sc.bp[output['section']]['passes'])
+        out_items += [output['tag'], output['epoch'], (1 if output['cut'] else 0) | note, output['section']]
         dec_data += output['beats']
 
     apb_items = []
@@ -1101,7 +1464,8 @@ def emit(sc, folder):
         flags = item['err'] | (2 if item['abortable'] else 0)
         group, alternate = item['alt'] if item['alt'] else (0, 0)
         apb_items += [item['op'], item['addr'], item['wdata'], item['exp'], item['mask'], flags,
-                      group, alternate] + gate_words(item['gates']) + [item['epoch'], 0, 0, 0]
+                      group, alternate] + gate_words(item['gates']) + [item['epoch'],
+                      passes_word(item.get('passes', (0, 0))), 0, 0]
 
     reset_items = []
     for item in sc.resets:
@@ -1140,7 +1504,8 @@ def summary(sc):
     q = ' '.join(f'{k:+d}:{v}' for k, v in sorted(core.histogram.items()))
     sat = ' '.join(f'{k}:{v}' for k, v in sorted(core.saturations.items())) or 'none'
     return (f'{sc.name}: {len(sc.bp)} sections, {len(core.outputs)} outputs, {len(sc.cd)} corrected, '
-            f'{len(sc.apb)} APB, {core.updates} updates, dropped {core.dropped}, stale {core.stale}, '
+            f'{len(sc.apb)} APB, {core.updates} updates, {core.frozen} frozen '
+            f'({core.frozen_changes} would write), dropped {core.dropped}, stale {core.stale}, '
             f'q {q}, saturations {sat}')
 
 

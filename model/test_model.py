@@ -6,7 +6,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from felloe_model import (CELLS, LANES, Context, Core, Equalized, bitplane_beats, codes_from_beats,
+from felloe_model import (CELLS, CTRL, LANES, STATUS, Context, Core, Equalized, bitplane_beats, codes_from_beats,
                           corrected_beats, gray, inverse_gray, neighbor, quantize, slice_value,
                           states_from_beats, write_back)
 
@@ -137,6 +137,164 @@ def test_default_mode_gives_up_the_oldest_waiting_slot():
     assert record['given_up'] == 0 and core.dropped == 1
     assert core.cd_first(0, 0, False, codes)[0] == 'stale' and core.stale == 1
     assert core.cd_first(1, 1, False, codes)[0] == 'claim'
+
+
+def test_ctrl_keeps_two_bits_and_presetn_clears_them():
+    core = Core()
+    assert core.apb_write(CTRL, 0xFFFFFFFF) == 0
+    assert core.apb_read(CTRL)[0] == 3
+    assert (core.mode, core.freeze) == (0, 0)
+    core.ctrl_arrived()
+    assert (core.mode, core.freeze) == (1, 1)
+    core.reset_apb()
+    assert core.apb_read(CTRL)[0] == 0 and core.freeze == 1
+    core.ctrl_arrived()
+    assert core.freeze == 0
+
+
+def test_pass_takes_freeze_at_its_claim():
+    rng = random.Random(11)
+    core = Core()
+    ctx = flat_context(step_c=0, step_m=0)
+    core.contexts[1] = ctx
+    codes = [[rng.randrange(32) for _ in range(CELLS)] for _ in range(LANES)]
+    states = [[rng.randrange(8) for _ in range(CELLS)] for _ in range(LANES)]
+    for section in range(2):
+        core.allocate(section, 1, codes)
+        core.equalized(section)
+
+    # claimed frozen, cleared before its last beat: nothing is written, the slot is freed
+    core.apb_write(CTRL, 2)
+    core.ctrl_arrived()
+    assert core.cd_first(0, 0, False, states)[0] == 'claim'
+    core.apb_write(CTRL, 0)
+    core.ctrl_arrived()
+    assert core.cd_last(0) is None
+    assert core.contexts[1] == ctx and core.frozen == 1 and core.updates == 0
+    assert core.slots[0].state == 'free'
+
+    # claimed with FREEZE = 0, set before its last beat: written back in full
+    assert core.cd_first(1, 1, False, states)[0] == 'claim'
+    core.apb_write(CTRL, 2)
+    core.ctrl_arrived()
+    assert core.cd_last(1) == 1
+    assert core.contexts[1] != ctx and core.updates == 1
+
+
+def test_generator_refuses_a_claim_that_races_a_freeze_change():
+    from gen_cases import Scenario, Section, blocks_for, channel_context, gate, make_channel
+    from felloe_model import ScenarioError
+    for tied in (False, True):
+        sc = Scenario('race', 1)
+        block = blocks_for(sc.rng, 1)[0]
+        channel = make_channel(sc.rng)
+        ready = sc.setup({block: channel_context(sc.rng, channel)})
+        section = sc.section(block, Section(sc.rng, channel), [gate('APB', ready)])
+        sc.equalized(section)
+        cd = sc.corrected(section, gates=[gate('DECL', section, 30)])
+        sc.cd_first(cd)
+        sc.set_ctrl(2, [gate('CDF', cd, 0)] if tied else [])
+        sc.cd_last(cd)
+        try:
+            sc.check_order()
+            refused = False
+        except ScenarioError:
+            refused = True
+        assert refused != tied
+
+
+def test_updates_pending_counts_unfrozen_passes_only():
+    rng = random.Random(12)
+    core = Core()
+    core.contexts[1] = flat_context(step_c=0, step_m=0)
+    codes = [[rng.randrange(32) for _ in range(CELLS)] for _ in range(LANES)]
+    states = [[rng.randrange(8) for _ in range(CELLS)] for _ in range(LANES)]
+    for section in range(3):
+        core.allocate(section, 1, codes)
+        core.equalized(section)
+    core.ctrl_arrived()
+    core.ready = True
+    assert core.apb_read(STATUS) == (1, None, 0)
+
+    # an unfrozen pass is pending until its write-back, a frozen one never
+    assert core.cd_first(0, 0, False, states)[0] == 'claim'
+    assert core.status() == 3
+    core.apb_write(CTRL, 2)
+    assert core.status() == 2
+    core.ctrl_arrived()
+    core.ready = True
+    assert core.cd_first(1, 1, False, states)[0] == 'claim'
+    assert core.status() == 3
+    core.cd_last(0)
+    assert core.status() == 1
+    core.cd_last(1)
+    assert core.status() == 1
+
+    # a core reset loses an open unfrozen pass
+    core.apb_write(CTRL, 0)
+    core.ctrl_arrived()
+    core.ready = True
+    assert core.cd_first(2, 2, False, states)[0] == 'claim'
+    assert core.status() == 3
+    core.reset_core()
+    core.core_in_reset = True
+    assert core.status() == 0
+    core.core_in_reset = False
+    assert core.status() == 0 and core.updates_pending() == 0
+
+
+def test_generator_refuses_unfixed_updates_pending_reads():
+    from gen_cases import (PENDING_LAG, WRITE_BACK_MARGIN, Scenario, Section, blocks_for, channel_context, gate,
+                           make_channel)
+    from felloe_model import ScenarioError
+
+    def attempt(claim_delay, idle_delay):
+        sc = Scenario('pending', 1)
+        block = blocks_for(sc.rng, 1)[0]
+        channel = make_channel(sc.rng)
+        ready = sc.setup({block: channel_context(sc.rng, channel)})
+        section = sc.section(block, Section(sc.rng, channel), [gate('APB', ready)])
+        sc.equalized(section)
+        cd = sc.corrected(section, gates=[gate('DECL', section, 30)])
+        sc.cd_first(cd)
+        read = sc.read_status([gate('CDF', cd, claim_delay)])
+        sc.cd[cd]['last_gate'] = ('APB', read, 0)
+        sc.cd_last(cd)
+        sc.read_status([gate('CDL', cd, idle_delay)])
+        try:
+            sc.check_order()
+            return True
+        except ScenarioError:
+            return False
+
+    assert attempt(PENDING_LAG, WRITE_BACK_MARGIN + PENDING_LAG)
+    assert not attempt(10, WRITE_BACK_MARGIN + PENDING_LAG)
+    assert not attempt(PENDING_LAG, WRITE_BACK_MARGIN)
+
+
+def test_drain_poll_stands_for_the_write_back():
+    from gen_cases import Scenario, Section, blocks_for, channel_context, gate, make_channel
+    from felloe_model import ScenarioError
+    for drained in (False, True):
+        sc = Scenario('drain', 1)
+        block = blocks_for(sc.rng, 1)[0]
+        channel = make_channel(sc.rng)
+        ready = sc.setup({block: channel_context(sc.rng, channel)})
+        section = sc.section(block, Section(sc.rng, channel), [gate('APB', ready)])
+        sc.equalized(section)
+        cd = sc.corrected(section, gates=[gate('DECL', section, 30)])
+        sc.cd_first(cd)
+        sc.set_ctrl(2, [gate('CDF', cd, 100)])
+        sc.cd_last(cd)
+        if drained:
+            sc.drain_updates()
+        sc.write_context(block, channel_context(sc.rng, channel))
+        try:
+            sc.check_order()
+            accepted = True
+        except ScenarioError:
+            accepted = False
+        assert accepted == drained
 
 
 if __name__ == '__main__':

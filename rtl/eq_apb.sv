@@ -26,6 +26,8 @@ module eq_apb #(
   input  logic        ctx_rsp,
   input  logic [31:0] ctx_rsp_rdata,
   output logic        core_lossless,
+  output logic        core_freeze,
+  input  logic        core_updates_pending,
   output logic        core_ctrl_ready
 );
 
@@ -68,11 +70,13 @@ module eq_apb #(
   logic [31:0] response_rdata;
   logic        response_slverr;
   logic        ctrl_lossless;
+  logic        ctrl_freeze;
   logic [7:0]  ctx_block;
   logic        ctrl_pending;
   send_state_t send_state;
   logic        ctrl_req;
   logic        ctrl_data;
+  logic        ctrl_data_freeze;
   logic        ctrl_ack_seen;
   logic        reg_req;
   kind_t       reg_kind;
@@ -85,6 +89,7 @@ module eq_apb #(
   logic        core_alive_seen;
   logic        core_ready_seen;
   logic        core_ready_status;
+  logic        updates_pending_seen;
   logic        ctrl_needed;
 
   logic        hit_ctrl;
@@ -163,9 +168,11 @@ module eq_apb #(
     if (!in_write) begin
       if (hit_ctrl) begin
         local_rdata[0] = ctrl_lossless;
+        local_rdata[1] = ctrl_freeze;
       end
       if (hit_status) begin
         local_rdata[0] = core_ready_status;
+        local_rdata[1] = updates_pending_seen;
       end
       if (hit_config) begin
         local_rdata[7:0]  = 8'(LANES);
@@ -186,6 +193,7 @@ module eq_apb #(
       response_slverr <= 1'b0;
       reg_req         <= 1'b0;
       ctrl_lossless   <= 1'b0;
+      ctrl_freeze     <= 1'b0;
       ctx_block       <= 8'd0;
     end else begin
       response_ready  <= 1'b0;
@@ -207,6 +215,7 @@ module eq_apb #(
               response_slverr <= !hit_local;
               if (in_write && hit_ctrl) begin
                 ctrl_lossless <= in_wdata[0];
+                ctrl_freeze   <= in_wdata[1];
               end
               if (in_write && hit_block) begin
                 ctx_block <= in_wdata[7:0];
@@ -306,6 +315,7 @@ module eq_apb #(
   always_ff @(posedge pclk) begin
     if (send_state == SEND_IDLE) begin
       ctrl_data <= ctrl_lossless;
+      ctrl_data_freeze <= ctrl_freeze;
     end
   end
 
@@ -334,6 +344,12 @@ module eq_apb #(
     .clk (pclk),
     .d   (core_ctrl_ready),
     .q   (core_ready_seen)
+  );
+
+  eq_sync u_pending_sync (
+    .clk (pclk),
+    .d   (core_updates_pending),
+    .q   (updates_pending_seen)
   );
 
   // synchronize the requests into clk
@@ -366,12 +382,14 @@ module eq_apb #(
       ctrl_ack        <= 1'b0;
       core_ctrl_ready <= 1'b0;
       core_lossless   <= 1'b0;
+      core_freeze     <= 1'b0;
     end else begin
       ctrl_req_last <= ctrl_req_synced;
       if (ctrl_req_synced && !ctrl_req_last) begin
         ctrl_ack        <= 1'b1;
         core_ctrl_ready <= 1'b1;
         core_lossless   <= ctrl_data;
+        core_freeze     <= ctrl_data_freeze;
       end else if (!ctrl_req_synced) begin
         ctrl_ack <= 1'b0;
       end

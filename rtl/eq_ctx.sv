@@ -11,6 +11,13 @@ module eq_ctx (
   input  logic [7:0]     alloc_block,
   output logic [3:0]     ctx_valid,
 
+  // claims and the adaptation switch
+  input  logic           claim_valid,
+  input  logic [1:0]     claim_slot,
+  input  logic           freeze,
+  input  logic [3:0]     update_mask,
+  output logic           updates_pending,
+
   // corrected data of a claimed section complete
   input  logic           complete_valid,
   input  logic [1:0]     complete_slot,
@@ -419,6 +426,26 @@ module eq_ctx (
   assign apb_rsp = op == OP_REGISTER && step == 4'd2;
   assign apb_rsp_rdata = reg_quarter[32*reg_word[1:0] +: 32];
 
+  // FREEZE as each pass took it at its claim
+  // The flag needs no reset, because a slot's claim always writes it before
+  // the slot's write-back can start.
+  logic [3:0] pass_frozen;
+
+  always_ff @(posedge clk) begin
+    if (claim_valid) begin
+      pass_frozen[claim_slot] <= freeze;
+    end
+  end
+
+  // passes that will still write back, for STATUS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      updates_pending <= 1'b0;
+    end else begin
+      updates_pending <= (update_mask & ~pass_frozen) != 4'b0000;
+    end
+  end
+
   // context macro port
   logic read_issue;
   logic write_back_issue;
@@ -434,7 +461,7 @@ module eq_ctx (
     if (read_issue || write_back_issue) begin
       mem_ce = 4'b1111;
     end
-    if (write_back_issue) begin
+    if (write_back_issue && !pass_frozen[op_slot]) begin
       mem_we = 4'b1111;
     end
     if (register_issue) begin

@@ -42,6 +42,7 @@ module eq_slot_ctrl #(
   output logic [1:0]           up_load_slot,
   input  logic                 wb_done,
   input  logic [1:0]           wb_slot,
+  output logic [3:0]           update_mask,
 
   // equalize stream
   output logic                 eq_valid,
@@ -173,6 +174,7 @@ module eq_slot_ctrl #(
       fill_mask[s] = slot_state[s] == FILL && slot_seq[s] == fill_seq;
       head_mask[s] = slot_state[s] == READY && slot_seq[s] == eq_seq && ctx_valid[s];
       decw_mask[s] = slot_state[s] == EQUALIZE && slot_seq[s] == decw_seq;
+      update_mask[s] = slot_state[s] == UPDATE;
       pend_match[s] = pend_first && wait_mask[s] && slot_tag[s] == pend_tag;
       claim_match[s] = claim_req && wait_mask[s] && slot_tag[s] == claim_tag;
     end

@@ -100,6 +100,8 @@ module felloe_eq #(
   logic        ctx_rsp;
   logic [31:0] ctx_rsp_rdata;
   logic        lossless;
+  logic        freeze;
+  logic        updates_pending;
   logic        ctrl_ready;
 
   eq_apb #(
@@ -128,6 +130,8 @@ module felloe_eq #(
     .ctx_rsp         (ctx_rsp),
     .ctx_rsp_rdata   (ctx_rsp_rdata),
     .core_lossless   (lossless),
+    .core_freeze     (freeze),
+    .core_updates_pending (updates_pending),
     .core_ctrl_ready (ctrl_ready)
   );
 
@@ -195,6 +199,7 @@ module felloe_eq #(
   logic [7:0]         claim_tag;
   logic               claim_grant;
   logic [1:0]         claim_slot;
+  logic [3:0]         update_mask;
   logic               complete_valid;
   logic [1:0]         complete_slot;
   logic               st_valid;
@@ -316,6 +321,7 @@ module felloe_eq #(
     .up_load_slot    (up_load_slot),
     .wb_done         (wb_done),
     .wb_slot         (wb_slot),
+    .update_mask     (update_mask),
     .eq_valid        (eq_valid),
     .eq_first        (eq_first),
     .eq_last         (eq_last),
@@ -383,6 +389,11 @@ module felloe_eq #(
     .alloc_slot      (alloc_slot),
     .alloc_block     (alloc_block),
     .ctx_valid       (ctx_valid),
+    .claim_valid     (claim_grant),
+    .claim_slot      (claim_slot),
+    .freeze          (freeze),
+    .update_mask     (update_mask),
+    .updates_pending (updates_pending),
     .complete_valid  (complete_valid),
     .complete_slot   (complete_slot),
     .eq_load         (eq_load),

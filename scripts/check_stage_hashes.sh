@@ -9,8 +9,8 @@ cd "$(dirname "$0")/.."
 
 makefile=${1:-Makefile}
 work=${STAGE_HASH_DIR:-build/checks/stage_hashes}
-# The base flow's seven stages and the ECO's five
-expected=12
+# The flow's seven stages
+expected=7
 mkdir -p "$work"
 
 clean=(env -i PATH="$PATH" HOME="${HOME:-/tmp}")

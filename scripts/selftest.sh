@@ -287,23 +287,25 @@ else
     broken route_slack "no routed reports in $reports"
 fi
 
-# Stage hashes: the Makefile as it was before the fix, reading eco/eco.mk before SHIFT_SDC was set, so that
-# a sub-make hashed one more input for the ECO's layout and final stages; and a makefile that is missing
+# Stage hashes: a copy of the Makefile that sets SHIFT_SDC only after the stage hashes are defined, so that
+# the top level hashes no shift SDC for the clock-tree stage and later, and a sub-make, which gets SHIFT_SDC
+# from its environment, hashes it (the fault that once rebuilt a layout in a sub-make); and a makefile that is
+# missing
 python3 - Makefile "$work/hash_order.mk" <<'PYTHON'
 import sys
 text = open(sys.argv[1]).read()
-includes = "include tools/tools.mk\ninclude verify.mk\ninclude eco/eco.mk\n"
-anchor = "PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7\n"
-if includes in text and anchor in text:
-    text = text.replace(includes, "", 1).replace(anchor, anchor + includes, 1)
+line = "SHIFT_SDC := constraints/$(DESIGN).shift.sdc\n"
+anchor = "# Synthesis\n"
+if line in text and anchor in text:
+    text = text.replace(line, "", 1).replace(anchor, line + anchor, 1)
     open(sys.argv[2], "w").write(text)
 PYTHON
 if [ -f "$work/hash_order.mk" ]; then
     STAGE_HASH_DIR="$work/hashes_good" expect stage_hashes_good pass "stage_hashes: PASS" bash scripts/check_stage_hashes.sh
-    STAGE_HASH_DIR="$work/hashes_order" expect stage_hashes_order fail "felloe_eq_eco/layout differs" \
+    STAGE_HASH_DIR="$work/hashes_order" expect stage_hashes_order fail "felloe_eq/cts differs" \
         bash scripts/check_stage_hashes.sh "$work/hash_order.mk"
 else
-    broken stage_hashes_order "the Makefile's include lines were not found"
+    broken stage_hashes_order "the Makefile's SHIFT_SDC line was not found"
 fi
 STAGE_HASH_DIR="$work/hashes_missing" expect stage_hashes_missing fail "could not list" \
     bash scripts/check_stage_hashes.sh "$work/no_such.mk"

@@ -98,6 +98,7 @@ module felloe_eq_tb;
   longint watchdog;
   bit workload_figures;
   string test = "workload";
+  string tests [$];
   int seed = 1;
   real period_ns = 0.7407;
   real half_clk;
@@ -118,8 +119,16 @@ module felloe_eq_tb;
   longint cycle = 0;
   longint pcycle = 0;
   bit running = 1'b0;
+  bit test_over = 1'b0;
+  longint test_start = 0;
   int errors = 0;
   string first_error = "";
+
+  // verdicts of the finished tests
+  int failed_tests = 0;
+  int total_errors = 0;
+  string failed_names = "";
+  string failed_first = "";
 
   always @(posedge clk) cycle <= cycle + 1;
   always @(posedge pclk) pcycle <= pcycle + 1;
@@ -133,14 +142,43 @@ module felloe_eq_tb;
       first_error = message;
   endtask
 
-  task automatic finish_run();
+  // A run may list several tests, and it passes only if every one of them passes.
+  task automatic finish_test();
     if (errors == 0) begin
+      $display("test %s passed", test);
+    end else begin
+      $display("test %s failed with %0d errors, first: %s", test, errors, first_error);
+      if (failed_tests == 0)
+        failed_first = first_error;
+      failed_names = failed_tests == 0 ? test : {failed_names, ",", test};
+      failed_tests++;
+      total_errors += errors;
+    end
+    running = 1'b0;
+    test_over = 1'b1;
+  endtask
+
+  task automatic finish_run();
+    if (failed_tests == 0) begin
       $display("BENCH PASS");
       $finish;
     end else begin
-      $display("BENCH FAIL %0d errors in run %s, first: %s", errors, test, first_error);
+      $display("BENCH FAIL %0d errors in run %s, first: %s", total_errors, failed_names, failed_first);
       $error("bench failed");
       $finish;
+    end
+  endtask
+
+  // split the test list at commas
+  task automatic parse_tests(string list);
+    int from;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > from)
+          tests.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
     end
   endtask
 
@@ -251,6 +289,9 @@ module felloe_eq_tb;
   int latency_max = -1;
   int latency_count = 0;
 
+  // end of the test
+  longint done_at = -1;
+
   // dec_ready windows
   int win_idx = 0;
   bit win_active = 1'b0;
@@ -279,6 +320,7 @@ module felloe_eq_tb;
   longint apb_up_at = -1;
   longint apb_abort_at = 0;
   int alt_choice [0:7];
+  int ctx_block = 0;
 
   // pass-through history
   logic [255:0] pt_data_q [0:1];
@@ -295,6 +337,40 @@ module felloe_eq_tb;
 
   function automatic int apb_field(int item, int field);
     return int'(apbi[item * ITEM_APB + field]);
+  endfunction
+
+  // update passes of the block before a section or a context read, in runs that freeze some
+  function automatic string passes_note(logic [31:0] word, int block);
+    if (word[23:8] == '0)
+      return "";
+    return $sformatf("; earlier update passes of block %0d: %0d written back, %0d frozen (FREEZE)",
+                     block, word[23:16], word[15:8]);
+  endfunction
+
+  // CTRL bits that read back wrong
+  function automatic string ctrl_note(logic [31:0] got, logic [31:0] expected);
+    string note;
+    note = "";
+    if (got[0] !== expected[0])
+      note = {note, $sformatf("; CTRL.LOSSLESS reads %b, expected %b", got[0], expected[0])};
+    if (got[1] !== expected[1])
+      note = {note, $sformatf("; CTRL.FREEZE reads %b, expected %b", got[1], expected[1])};
+    if (got[31:2] !== '0)
+      note = {note, "; CTRL bits 31:2 are not 0"};
+    return note;
+  endfunction
+
+  // STATUS bits that read back wrong, among those the vectors fix
+  function automatic string status_note(logic [31:0] got, logic [31:0] expected, logic [31:0] mask);
+    string note;
+    note = "";
+    if (mask[0] && got[0] !== expected[0])
+      note = {note, $sformatf("; STATUS.CORE_READY reads %b, expected %b", got[0], expected[0])};
+    if (mask[1] && got[1] !== expected[1])
+      note = {note, $sformatf("; STATUS.UPDATES_PENDING reads %b, expected %b", got[1], expected[1])};
+    if ((got[31:2] & mask[31:2]) !== '0)
+      note = {note, "; STATUS bits 31:2 are not 0"};
+    return note;
   endfunction
 
   function automatic bit bp_gates(int item, longint now);
@@ -333,14 +409,8 @@ module felloe_eq_tb;
            gate_open(rsti[item * ITEM_RST + 3], rsti[item * ITEM_RST + 4], now);
   endfunction
 
-  // start-up
-  initial begin
-    bit found;
-    string kinds [10];
-    kinds = '{"hdr", "bpi", "bpd", "cdi", "cdd", "out", "dec", "apb", "rst", "win"};
-    void'($value$plusargs("test=%s", test));
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
+  // return every source, checker and event time to its state before a test
+  task automatic clear_test();
     for (int i = 0; i < MAX_BP; i++) begin
       t_bpf[i] = -1;
       t_bpl[i] = -1;
@@ -364,47 +434,134 @@ module felloe_eq_tb;
     end
     for (int i = 0; i < 8; i++)
       alt_choice[i] = -1;
+    errors = 0;
+    first_error = "";
+    test_over = 1'b0;
+    bp_idx = 0;
+    bp_active = 1'b0;
+    bp_beat = 0;
+    bp_holding = 1'b0;
+    bp_abort = 1'b0;
+    cd_idx = 0;
+    cd_active = 1'b0;
+    cd_beat = 0;
+    cd_holding = 1'b0;
+    cd_abort = 1'b0;
+    cd_forced = 1'b0;
+    cd_stall = 0;
+    pair_pending = 1'b0;
+    pair_bp_at = 0;
+    out_idx = 0;
+    out_beat = 0;
+    dec_abort = 1'b0;
+    first_beat_at = -1;
+    last_beat_at = -1;
+    beats_seen = 0;
+    ready_low_at = -1;
+    latency_max = -1;
+    latency_count = 0;
+    win_idx = 0;
+    win_active = 1'b0;
+    win_start = 0;
+    rst_idx = 0;
+    rst_active = 1'b0;
+    prst_active = 1'b0;
+    core_epoch = 0;
+    apb_epoch = 0;
+    core_up_at = 0;
+    core_held_from = 0;
+    core_held_to = 64'h7fff_ffff_ffff_ffff;
+    apb_held_from = 0;
+    apb_held_to = 64'h7fff_ffff_ffff_ffff;
+    apb_idx = 0;
+    apb_state = 0;
+    apb_wait = 0;
+    apb_tries = 0;
+    apb_abort = 1'b0;
+    apb_up_at = -1;
+    apb_abort_at = 0;
+    ctx_block = 0;
+    done_at = -1;
+  endtask
 
-    // load the run's vectors
-    foreach (kinds[i]) begin
-      load(kinds[i], found);
-      if (!found)
-        abort_run($sformatf("missing vectors tests/cases/%s.%s.hex", test, kinds[i]));
+  // start-up
+  initial begin
+    bit found;
+    string kinds [10];
+    string list;
+    kinds = '{"hdr", "bpi", "bpd", "cdi", "cdd", "out", "dec", "apb", "rst", "win"};
+    list = test;
+    void'($value$plusargs("test=%s", list));
+    void'($value$plusargs("seed=%d", seed));
+    parse_tests(list);
+    if (tests.size() == 0)
+      abort_run("no test named in +test");
+
+    foreach (tests[t]) begin
+      test = tests[t];
+
+      // stop the sources and reset both domains between tests
+      if (t > 0) begin
+        @(negedge clk);
+        bp_valid = 1'b0;
+        bp_first = 1'b0;
+        cd_valid = 1'b0;
+        cd_first = 1'b0;
+        cd_drop = 1'b0;
+        dec_ready = 1'b0;
+        apb_sel = 1'b0;
+        apb_enable = 1'b0;
+        rst_n = 1'b0;
+        presetn = 1'b0;
+      end
+      clear_test();
+      void'($urandom(seed));
+
+      // load the test's vectors
+      foreach (kinds[i]) begin
+        load(kinds[i], found);
+        if (!found)
+          abort_run($sformatf("missing vectors tests/cases/%s.%s.hex", test, kinds[i]));
+      end
+      n_bp = int'(hdr[0]);
+      n_cd = int'(hdr[1]);
+      n_apb = int'(hdr[2]);
+      n_out = int'(hdr[3]);
+      n_rst = int'(hdr[4]);
+      n_win = int'(hdr[5]);
+      dec_pct = int'(hdr[6]);
+      bp_bubble = int'(hdr[7]);
+      cd_bubble = int'(hdr[8]);
+      watchdog = longint'(hdr[9]);
+      workload_figures = hdr[10][0];
+      latency_limit = int'(hdr[11]);
+      if (n_bp > MAX_BP || n_cd > MAX_CD || n_apb > MAX_APB || n_out > MAX_OUT || n_rst > MAX_RST || n_win > MAX_WIN)
+        abort_run("vector tables exceed the bench limits");
+      $display("run %s: %0d sections, %0d outputs, %0d corrected, %0d APB, %0d resets, period %0.4f ns",
+               test, n_bp, n_out, n_cd, n_apb, n_rst, period_ns);
+
+      // hold both resets, then release them between edges
+      // After the first test the APB reset must span several pclk cycles, so it is held longer.
+      test_start = cycle;
+      repeat (t == 0 ? 20 : 200) @(posedge clk);
+      @(negedge pclk);
+      presetn = 1'b1;
+      apb_up_at = pcycle + 4;
+      apb_held_to = pcycle + 4;
+      @(negedge clk);
+      rst_n = 1'b1;
+      core_up_at = cycle + 4;
+      core_held_to = cycle + 4;
+      running = 1'b1;
+      $display("[%0d] resets released", cycle);
+      wait (test_over);
     end
-    n_bp = int'(hdr[0]);
-    n_cd = int'(hdr[1]);
-    n_apb = int'(hdr[2]);
-    n_out = int'(hdr[3]);
-    n_rst = int'(hdr[4]);
-    n_win = int'(hdr[5]);
-    dec_pct = int'(hdr[6]);
-    bp_bubble = int'(hdr[7]);
-    cd_bubble = int'(hdr[8]);
-    watchdog = longint'(hdr[9]);
-    workload_figures = hdr[10][0];
-    latency_limit = int'(hdr[11]);
-    if (n_bp > MAX_BP || n_cd > MAX_CD || n_apb > MAX_APB || n_out > MAX_OUT || n_rst > MAX_RST || n_win > MAX_WIN)
-      abort_run("vector tables exceed the bench limits");
-    $display("run %s: %0d sections, %0d outputs, %0d corrected, %0d APB, %0d resets, period %0.4f ns",
-             test, n_bp, n_out, n_cd, n_apb, n_rst, period_ns);
-
-    // apply both resets, then release them between edges
-    repeat (20) @(posedge clk);
-    @(negedge pclk);
-    presetn = 1'b1;
-    apb_up_at = pcycle + 4;
-    apb_held_to = pcycle + 4;
-    @(negedge clk);
-    rst_n = 1'b1;
-    core_up_at = cycle + 4;
-    core_held_to = cycle + 4;
-    running = 1'b1;
-    $display("[%0d] resets released", cycle);
+    finish_run();
   end
 
   // watchdog
   always @(posedge clk) begin
-    if (running && cycle > watchdog)
+    if (running && cycle - test_start > watchdog)
       abort_run($sformatf("watchdog at cycle %0d (section %0d, output %0d, corrected %0d, APB %0d)",
                           cycle, bp_idx, out_idx, cd_idx, apb_idx));
   end
@@ -763,10 +920,11 @@ module felloe_eq_tb;
       shown = 0;
       for (int lane = 0; lane < LANES; lane++) begin
         if (dec_data[7 * lane +: 7] !== expected[7 * lane +: 7] && shown < 3) begin
-          fail($sformatf("section %0d (output %0d, tag %0d) lane %0d offset %0d: expected d=%0d rel=%0d, got d=%0d rel=%0d",
+          fail($sformatf("section %0d (output %0d, tag %0d) lane %0d offset %0d: expected d=%0d rel=%0d, got d=%0d rel=%0d%s",
                          outi[out_idx * ITEM_OUT + 3], out_idx, outi[out_idx * ITEM_OUT], lane, out_beat,
                          expected[7 * lane +: 3], expected[7 * lane + 3 +: 4],
-                         dec_data[7 * lane +: 3], dec_data[7 * lane + 3 +: 4]));
+                         dec_data[7 * lane +: 3], dec_data[7 * lane + 3 +: 4],
+                         passes_note(outi[out_idx * ITEM_OUT + 2], bp_field(outi[out_idx * ITEM_OUT + 3], 0))));
           shown++;
         end
       end
@@ -802,8 +960,6 @@ module felloe_eq_tb;
   endtask
 
   // end of the run
-  longint done_at = -1;
-
   task automatic check_done(longint now);
     real rate;
     bit done;
@@ -840,8 +996,8 @@ module felloe_eq_tb;
       if (rate < 0.99)
         fail($sformatf("cell rate %0.4f is under 0.99", rate));
     end
-    $display("run %s: %0d decision beats, %0d cycles, %0d errors", test, beats_seen, now, errors);
-    finish_run();
+    $display("run %s: %0d decision beats, %0d cycles, %0d errors", test, beats_seen, now - test_start, errors);
+    finish_test();
   endtask
 
   // APB master and APB reset
@@ -864,6 +1020,7 @@ module felloe_eq_tb;
         apb_epoch++;
         apb_abort = 1'b1;
         apb_abort_at = pcycle + 1;
+        ctx_block = 0;
         apb_held_from = pcycle + 3;
         apb_held_to = 64'h7fff_ffff_ffff_ffff;
         $display("[%0d] APB reset %0d asserted", now, rst_idx);
@@ -985,18 +1142,23 @@ module felloe_eq_tb;
             $display("[%0d] APB op %0d: context read back without the update that raced the reset", now, apb_idx);
           alt_choice[group] = 1;
         end else begin
-          fail($sformatf("APB op %0d address %03h: read %08h, expected %08h", apb_idx, apb_field(apb_idx, 1),
-                         apb_rdata, expected));
+          fail($sformatf("APB op %0d address %03h: read %08h, expected %08h%s", apb_idx, apb_field(apb_idx, 1),
+                         apb_rdata, expected, apb_field(apb_idx, 1) == 0 ? ctrl_note(apb_rdata, expected)
+                         : apb_field(apb_idx, 1) == 4 ? status_note(apb_rdata, expected, mask)
+                         : passes_note(apbi[apb_idx * ITEM_APB + 13], ctx_block)));
         end
       end else if (!err && group != 0 && expected !== alternate) begin
         if (alt_choice[group] == 1)
           fail($sformatf("APB op %0d: context mixes the values before and after the update", apb_idx));
         alt_choice[group] = 0;
       end
+      if (apb_field(apb_idx, 1) == 'h004)
+        $display("[%0d] APB STATUS = %08h", now, apb_rdata);
       if (apb_field(apb_idx, 1) == 'h010 || apb_field(apb_idx, 1) == 'h014)
         $display("[%0d] APB %s = %0d%s", now, counter_name(apb_field(apb_idx, 1)), apb_rdata,
                  err ? string'(" with apb_slverr") : string'(""));
     end else if (apb_field(apb_idx, 1) == 'h020) begin
+      ctx_block = int'(apb_wdata[7:0]);
       $display("[%0d] APB CTX_BLOCK = %0d", now, apb_wdata);
     end
     t_apb[apb_idx] = now;

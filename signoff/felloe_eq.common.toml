@@ -1,30 +1,5 @@
-include = ["signoff/felloe_eq.limits.toml", "signoff/felloe_eq.feed.toml"]
-design = "build/felloe_eq_eco/src/design.json"
-
-# Time-outs of every tool, three times the default
-# The constraint audit behind the clocks, sdc, constrained and exceptions checks times each of the 1,210
-# ports alone, which took more than the default hour at SS in run r11.
-patience = 3
-
-# Build folder of the ECO's layout
-[vars]
-layout = "build/felloe_eq_eco"
-
-# Resynthesized patched RTL, and the ECO's layout
-[files]
-synth = "$layout/synth.v"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
-
-# Functional mode
-[[mode]]
-name = "func"
-sdc = ["constraints/felloe_eq.func.sdc"]
-
-# Scan shift, both clocks at 100 MHz
-[[mode]]
-name = "shift"
-sdc = ["constraints/felloe_eq.shift.sdc"]
+# Felloe-EQ sign-off settings of both speed grades
+# Each grade's configuration includes this file after its locked limits, and adds its modes and layout.
 
 # Scan flops are swapped in and stitched in the layout
 [[inserted]]
@@ -161,49 +136,56 @@ what = "unread_input"
 names = ["apb_addr", "bp_first", "cd_first"]
 reason = "registers are word aligned, so apb_addr[1:0] are ignored; sections are framed by beat counts (10L bit-plane beats, 6L corrected beats), and bp_first and cd_first are only checked by RTL assertions, as the specification leaves framing errors undefined"
 
-# Layout frozen at release 1.2
-# The ECO adds the logic difference beside its loads and moves no start cell. Every start cell, pin and
-# clock-tree cell stays as release 1.2's final database has it.
-[frozen]
-start = "build/felloe_eq/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_123425_", "_134159_", "hold26560", "hold26571", "hold26574", "u_apb.core_freeze*",
-    "u_apb.ctrl_data_freeze*", "u_apb.ctrl_freeze*", "u_apb.u_pending_sync.*", "u_ctx.pass_frozen*",
-    "u_ctx.updates_pending*"]
-reason = "functional ECO on the routed database of release 1.2: the two gates and three hold buffers that drove only the changed endpoints (the context macros' write enables and bit 1 of the APB read data) are removed as dead, and the ten new registers of the change are added on existing clock leaves"
+# Planted faults, one for each serious review finding with a hardware fix
+[[fault]]
+patch = "tests/faults/r1_read_wait.patch"
+fails = "bench"
 
-# No start cell moves
-[[goal]]
-figure = "cells_moved"
-max = 0
+[[fault]]
+patch = "tests/faults/r2_lossless.patch"
+fails = "bench"
 
-# Only the dead logic that the change replaces is removed
-[[goal]]
-figure = "cells_removed"
-max = 5
+[[fault]]
+patch = "tests/faults/r3_tag_compare.patch"
+fails = "bench"
 
-# The logic difference, with no repair cell needed
-[[goal]]
-figure = "cells_added"
-max = 58
+[[fault]]
+patch = "tests/faults/r4_bp_ready_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r5_rmw_split.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/c2_claim_given_up.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/c3_first_beat_slot.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/c4_ctrl_resend.patch"
+fails = "bench"
 
 # Planted faults in the FREEZE logic
 [[fault]]
-patch = "eco/faults/freeze_ignored.patch"
+patch = "tests/faults/freeze_ignored.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/faults/freeze_at_write_back.patch"
+patch = "tests/faults/freeze_at_write_back.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/faults/freeze_read_bit.patch"
+patch = "tests/faults/freeze_read_bit.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/faults/pending_stuck_low.patch"
+patch = "tests/faults/pending_stuck_low.patch"
 fails = "bench"
 
 [[fault]]
-patch = "eco/faults/pending_counts_frozen.patch"
+patch = "tests/faults/pending_counts_frozen.patch"
 fails = "bench"

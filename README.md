@@ -53,65 +53,43 @@ every run, `doc/release.rst` the releases.
 
 ## Status
 
-**Signed off, base and ECO.** In r19, `make signoff` from a clean checkout
-of `fd8dde5` ended with status 0: the base configuration
-(`signoff/felloe_eq.toml`, release 1.2's layout) `SIGNOFF PASS felloe_eq:
-30 passed` (not applicable: frozen, antenna, rebuilt, levels), the ECO's
-configuration (`signoff/felloe_eq_eco.toml`) `SIGNOFF PASS felloe_eq_eco:
-31 passed` (not applicable: antenna, rebuilt, levels), and the own checks
-after each passed. The release bars on the same build ended `SIGNOFF PASS
-felloe_eq: 30 passed` and `SIGNOFF PASS felloe_eq_eco: 31 passed`, the
-ECO's twice: once while a later top-level make rebuilt its database to
-the same final DEF, and again on the settled build. `signoff/pending` is empty. Release 1.3 is
-tagged `v1.3`.
+**Release 1.3 is signed off** (tag `v1.3`, run r19, figures above): release
+1.2's layout with the `FREEZE` ECO, both signed off from one clean checkout.
 
-In that run the ECO's layout was built more than once, to the same final
-DEF each time: its stage hashes named the shift SDC only in a sub-make.
-Commit `2805ad0` fixes the Makefile and adds `make stage-hashes`, which
-compares every stage's hash inputs at the top level and in a sub-make. CI
-(`make ci`) runs the source checks and the flow side by side; a clean clone
-of the release commit `ae96766` passed 27 of 27 steps in 17.0 minutes on an
-otherwise idle machine, and one of `2805ad0` passed 27 of 27 in 21.6
-minutes with a sign-off run sharing the machine and rebuilt both final DEFs
-with r19's MD5s (step times in `runs/r19_release_1_3.rst`).
-
-The ECO leaves the frozen design's RTL, testbench, model, constraints and
-scripts as they are. `eco/freeze.patch` changes a copy of the sources,
-which synthesis maps with the frozen script. `eco/logic_diff.py` finds the
-logic difference from the routed netlist by simulation and z3 proofs, and
-`eco/freeze_eco.tcl` lays it into release 1.2's routed database with every
-start cell locked, stitches the new registers into the chains of their
-clocks and reroutes only the touched nets. `signoff/felloe_eq_eco.toml`
-freezes ports, pins, pin order, outline, placement and clock tree, and
-bounds the cells moved, removed and added.
+**On main, the `FREEZE` change is part of the sources.** The RTL, model,
+vector generator, testbench, design description and documents carry
+`CTRL.FREEZE` and `STATUS.UPDATES_PENDING`, and the vectors in
+`tests/cases/` come from the patched generator. The ECO's patch, stages and
+configuration have left main; its five planted faults stand with the
+others in `tests/faults/`, and `eco/logic_diff.py` (the logic difference of
+a routed netlist and a resynthesized one) stays for later changes. Releases
+1.3 and 1.2 are built from their tags (`doc/release.rst`). The layout that
+main builds is a new implementation from these sources and has not been
+signed off yet.
 
 Open, and said so in the run record: the SRAM macros have typical-only
 timing and no layout, so figures that involve them (paths through them,
 power, IR drop) are estimates; the rtl check compares 493 of 62,820 points
-(base) and 501 of 62,850 (ECO) by 20,000 random cycles rather than by proof; the DRC deck ran on 114 of
-the die's 570 windows, which the command draws; two mutants remain that no
-test of this RTL reaches (`tb/README.rst`); no test shows the core copy of
-`FREEZE` losing its reset, because `CTRL` is always resent before the core
-accepts traffic.
+(release 1.2's layout) and 501 of 62,850 (release 1.3's) by 20,000 random
+cycles rather than by proof; the DRC deck ran on 114 of the die's 570
+windows, which the command draws; two mutants remain that no test of this
+RTL reaches (`tb/README.rst`); no test shows the core copy of `FREEZE`
+losing its reset, because `CTRL` is always resent before the core accepts
+traffic.
 
-**RTL freeze** is declared at commit `bc7cb49`: `LANES` = 12, every unit at
-full size. The outline is fixed by that netlist. Since then `eq_reduce` has
-changed twice, for the RTL check's register pairing only, with the same
-function.
+**RTL freeze** of releases 1.0 to 1.3 was declared at commit `bc7cb49`:
+`LANES` = 12, every unit at full size. The outline is fixed by that
+netlist.
 
 The bench passes all twelve runs in Verilator and in the four-state
-simulator, and all eight planted faults of the design review fail at least
-one run (`tests/faults/README.rst`). A probe bound into the bench checks the
-clock gates and the lanes' control from inside (`make probe`).
+simulator; its runs carry the seventeen tests of release 1.3, five of them
+for `FREEZE`. Each of the thirteen planted faults (eight of the design
+review, five of `FREEZE`) fails at least one run
+(`tests/faults/README.rst`). A probe bound into the bench checks the clock
+gates and the lanes' control from inside (`make probe`).
 
-The ECO's testbench is the patched copy's: its twelve runs carry the
-seventeen tests of release 1.3, five of them for `FREEZE`, and the five
-planted faults of `eco/faults/` each fail it. The locked testbench of
-release 1.2 stays unchanged in `tb/`.
-
-Release 1.2 (tag `v1.2`, run r17) is the layout that the ECO starts from,
-and `make` rebuilds it exactly. Release 1.1 (tag `v1.1`, run r13) was
-signed off too and stays buildable from its tag. Release 1.0 (tag `v1.0`, layout r11) was not signed off: its
+Release 1.1 (tag `v1.1`, run r13) was signed off too and stays buildable
+from its tag. Release 1.0 (tag `v1.0`, layout r11) was not signed off: its
 whole run stopped four checks on a time-out.
 
 ## Building and testing
@@ -131,12 +109,10 @@ It runs two lanes side by side. One runs the model's spot checks, the
 vector and feed point generators against their committed output, the
 stage hashes at the top level and in a sub-make (`make stage-hashes`), the
 bench, coverage and mutants through `signoff run --only`, the bench with the
-probe, the four-state reset check, and the patched copy of the ECO with its
-bench. The other runs the flow at full size from synthesis through detailed
+probe and the four-state reset check. The other runs the flow at full size from synthesis through detailed
 routing, the floorplan and routing checks, `signoff run --early` on the
 placed design, the equivalence checks of the synthesized and routed
-netlists, the ECO's layout with its route check and equivalence check, and
-the negative tests of the project's own checks. It prints each step's time
+netlists, and the negative tests of the project's own checks. It prints each step's time
 and ends with a line `N passed, N failed`. A step that fails while `signoff/pending`
 names it (a key without a colon) is printed as a listed miss and does not
 fail the run.
@@ -147,11 +123,7 @@ the content of its inputs changes), `make views` (GDS, abstract LEF, Liberty
 and SPEF at SS, TT and FF, netlist, SDC of each mode, pin order and scan
 chain files, read back as the parent reads them) and `make signoff` (the
 whole sign-off run with the own checks; `make signoff SIGNOFF_ARGS=--record`
-records its figures in `runs/signoff.csv`; it signs off the base and then
-the ECO). The ECO's stages are `make freeze-src`, `freeze-synth`,
-`freeze-diff`, `freeze-layout` and `freeze-final` (under
-`build/felloe_eq_eco/`), with `make freeze-views`, `freeze-equiv`,
-`freeze-bench` and `freeze-signoff`. `make hold-report` counts the hold
+records its figures in `runs/signoff.csv`). `make hold-report` counts the hold
 buffers of a routed database by the pin they serve and takes the FF hold
 checks of a sample of ends apart (`HOLD_REPORT_DB` = `route`, `eco` or
 `final`).
@@ -169,7 +141,7 @@ checks of a sample of ends apart (`HOLD_REPORT_DB` = `route`, `eco` or
 | `flow/` | floorplan, macro, pin, grid, scan, placement, clock tree, routing and view scripts |
 | `tools/` | the tool layer: synthesis script, make include, runners, versions |
 | `scripts/` | own checks and the CI step runner |
-| `eco/` | the release 1.3 ECO: patch of the sources, logic difference, layout script, planted faults |
-| `signoff/` | sign-off configurations of the base and the ECO, locked limits, open items in `signoff/pending` |
+| `eco/` | the logic difference of a routed netlist and a resynthesized one, for functional ECOs |
+| `signoff/` | sign-off configuration, locked limits, open items in `signoff/pending` |
 | `runs/` | the run table and records of the runs that decided something |
 | `doc/` | the documents |
