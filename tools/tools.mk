@@ -29,3 +29,6 @@ KLAYOUT := klayout
 
 # Four-state check of the control outputs after reset
 XCHECK_RUN = bash tools/xcheck.sh
+
+# Testbench runs in the four-state simulator
+BENCH_4STATE_RUN = bash tools/bench_4state.sh
