@@ -369,6 +369,72 @@ hundred.
 At ``LANES`` = 12 the chains on ``clk`` hold 1,328 or 1,329 flops and chain 15
 holds 185.
 
+Spare cells
+-----------
+
+Placement adds 18 groups of spare cells, so that a later functional change
+can be made in the metal layers alone. Each group holds ten RVT cells and a
+tie cell of its own (``TIELOx1``). Every input of the group is tied low
+through that tie cell and every output is left open, so a change wires the
+cells it needs to the logic nearby and takes their inputs off the tie net.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+
+   * - Groups
+     - Placed beside
+   * - ``lane0`` to ``lane11``
+     - the centroid of the placed cells of ``g_lane[i].u_lane``
+   * - ``slot``
+     - the centroid of the placed cells of ``u_slot_ctrl``
+   * - ``ctx0`` to ``ctx3``
+     - the middle of the top edge of ``u_ctxN.u_macro``, above its 2.16 um
+       halo
+   * - ``apb``
+     - the centroid of the placed cells of ``u_apb``
+
+.. list-table:: Cells of one group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+   * - ``INVx2``
+     - 2
+   * - ``BUFx2``
+     - 1
+   * - ``SDFHx1``
+     - 1
+
+That makes 180 spare cells and 18 tie cells. The mix and the count
+(``spare_count``) are set in ``flow/settings.tcl``, and placement stops
+when the groups it builds do not add up to that count. Each cell is named for
+its group and kind, such as ``spare_lane3_nand2_0``. The tie cell of that group
+is ``spare_lane3_tielo`` and its net ``spare_lane3_low``.
+
+The groups are built in ``flow/place.tcl`` after the timing-driven global
+placement and the tie repair, so each group keeps its single tie cell. Each
+group is set down in one row centred on its anchor, and detailed placement
+then legalizes it with the other cells, within about 3 um of the anchor.
+Placement writes ``build/felloe_eq/spare_cells.csv``, which gives every spare
+and tie cell with its cell, its group and its lower-left corner in um. The
+clock tree stage can still move a cell by a row, so take the positions from
+the final DEF when you plan a change.
+
+The gates, the tie cells and the tie nets are kept out of repair with
+``set_dont_touch``. The flop is not, because the tree builder stops on a flop
+under dont_touch. Its clock, ``D``, ``SI`` and ``SE`` are tied low instead,
+so no clock tree reaches it, it is on no scan chain, and the restitching
+after the clock tree passes it by. The routed check leaves these 18 clock
+pins out of its count of unclocked registers.
+
+Note that a lane's cells are spread over most of the core's width, so the
+twelve lane groups stand within about 30 x 12 um of one another in the middle
+of the lane band.
+
 Sizing
 ------
 
@@ -479,8 +545,9 @@ fails unless the outline, the starting utilization, the macro order and
 orientation, the channel, joint and end widths, the empty keep-outs, every
 pin's edge, layer and offset, the level pass-through pins, the routing and
 supply layers, the 16 scan chains (traced net by net from ``scan_in`` to
-``scan_out``, on the right clock, not ending on a synchronizer) and the
-``scan_en`` buffer tree all hold.
+``scan_out``, on the right clock, not ending on a synchronizer), the
+``scan_en`` buffer tree and the number of spare cells (``spare_count``) all
+hold.
 
 ``make route-check`` reads the route stage's reports with
 ``flow/check_route.py``. It fails on an unconstrained endpoint or unclocked

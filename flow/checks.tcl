@@ -83,15 +83,17 @@ proc router_markers {file} {
 }
 
 # List unconstrained endpoints and unclocked registers
-# Inputs that drive nothing are listed as endpoints too, and are left out.
+# Inputs that drive nothing are listed as endpoints too, and are left out, and so are the spare flops, whose
+# clock is tied low.
 proc constraint_gaps {} {
+    global spare_prefix
     with_output_to_variable text {
         check_setup -verbose -unconstrained_endpoints -no_clock
     }
     set gaps {}
     foreach line [split $text \n] {
         set name [string trim $line]
-        if {$name eq "" || [string match Warning:* $name]} continue
+        if {$name eq "" || [string match Warning:* $name] || [string match ${spare_prefix}* $name]} continue
         set port [get_ports -quiet $name]
         if {[llength $port] && [get_property $port direction] eq "input"} continue
         lappend gaps $name

@@ -86,6 +86,108 @@ repair_design
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
 
+# Spare cells for metal-only changes
+# The groups go in after the tie repair, so that each keeps its one tie cell, and are legalized below with the
+# rest. Gates, ties and tie nets are kept from repair. The flop is not, because the tree builder stops on a flop
+# under dont_touch, and its clock, like every spare input, is tied low, so that no tree reaches it.
+set db [ord::get_db]
+set row [expr {round($row_height * $dbu)}]
+set site [expr {round($site_width * $dbu)}]
+
+# Find the anchors: centroids of the lanes, the slot controller and the APB logic
+set sums [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+    set name [$inst getName]
+    if {[regexp {^g_lane\\?\[(\d+)\\?\]\.u_lane\.} $name -> lane]} {
+        set group lane$lane
+    } elseif {[string match u_slot_ctrl.* $name]} {
+        set group slot
+    } elseif {[string match u_apb.* $name]} {
+        set group apb
+    } else {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    if {![dict exists $sums $group]} {
+        dict set sums $group {0 0 0}
+    }
+    lassign [dict get $sums $group] count sum_x sum_y
+    dict set sums $group [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+}
+set anchors [dict create]
+dict for {group sum} $sums {
+    lassign $sum count sum_x sum_y
+    dict set anchors $group [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Add the context banks: above the middle of each macro, past its halo
+foreach inst [$block getInsts] {
+    if {![regexp {^u_ctx(\d+)\.u_macro$} [$inst getName] -> bank]} continue
+    set box [$inst getBBox]
+    dict set anchors ctx$bank [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {[$box yMax] + round($macro_top_halo * $dbu)}]]
+}
+foreach group {lane0 slot ctx0 apb} {
+    if {![dict exists $anchors $group]} {
+        error "place: nothing found for the spare group $group"
+    }
+}
+set order [concat [lsort -dictionary [dict keys $anchors lane*]] slot [lsort [dict keys $anchors ctx*]] apb]
+
+# Make each group and set it down in one row centred on its anchor
+set spare_groups [dict create]
+set spare_total 0
+foreach group $order {
+    set tie [odb::dbInst_create $block [$db findMaster $spare_tie$spare_flavor] ${spare_prefix}${group}_tielo]
+    set low [odb::dbNet_create $block ${spare_prefix}${group}_low]
+    [$tie findITerm L] connect $low
+    set members [list $tie]
+    set numbers [dict create]
+    foreach cell $spare_mix {
+        regexp {^(.*?)x\d+$} $cell -> kind
+        set kind [string tolower $kind]
+        dict incr numbers $kind
+        set name ${spare_prefix}${group}_${kind}_[expr {[dict get $numbers $kind] - 1}]
+        set inst [odb::dbInst_create $block [$db findMaster $cell$spare_flavor] $name]
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getSigType] ni {POWER GROUND}} {
+                $iterm connect $low
+            }
+        }
+        lappend members $inst
+    }
+    lassign [dict get $anchors $group] x y
+    set y [expr {[$core yMin] + int(ceil(double($y - [$core yMin]) / $row)) * $row}]
+    set width 0
+    foreach inst $members {
+        incr width [[$inst getMaster] getWidth]
+    }
+    set left [expr {[$core xMin] + round(($x - $width / 2 - [$core xMin]) / double($site)) * $site}]
+    foreach inst $members {
+        $inst setOrient R0
+        $inst setLocation $left $y
+        $inst setPlacementStatus PLACED
+        incr left [[$inst getMaster] getWidth]
+    }
+    dict set spare_groups $group [list $x $y [lmap inst $members {$inst getName}]]
+    incr spare_total [expr {[llength $members] - 1}]
+    puts [format "place: spare group %s: %d cells at (%.1f, %.1f)" $group [expr {[llength $members] - 1}] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+
+    # Keep the gates, the tie and its net from repair
+    foreach inst $members {
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            set_dont_touch [get_cells [$inst getName]]
+        }
+    }
+    set_dont_touch [get_nets [$low getName]]
+}
+if {$spare_total != $spare_count} {
+    error "place: $spare_total spare cells made, $spare_count expected"
+}
+puts "place: $spare_total spare cells in [dict size $spare_groups] groups, each with its own tie cell"
+
 # Legal placement and setup repair with ideal clocks
 detailed_placement
 estimate_parasitics -placement
@@ -126,6 +228,27 @@ close $summary
 # Count the flavors of the logic cells
 puts "place: [llength [[ord::get_db_block] getInsts]] instances"
 report_flavors place
+
+# List the spare cells where legalization left them
+set listing [open $build/spare_cells.csv w]
+puts $listing "instance,cell,group,x,y"
+set farthest 0
+dict for {group entry} $spare_groups {
+    lassign $entry anchor_x anchor_y names
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "place: spare cell $name is gone"
+        }
+        lassign [$inst getLocation] x y
+        puts $listing [format "%s,%s,%s,%.3f,%.3f" $name [[$inst getMaster] getName] $group \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        set farthest [expr {max($farthest, abs($x - $anchor_x) + abs($y - $anchor_y))}]
+    }
+}
+close $listing
+puts [format "place: spare cells at most %.1f um from their anchors, listed in %s" [expr {double($farthest) / $dbu}] \
+    $build/spare_cells.csv]
 
 # Save
 write_db $build/place.odb

@@ -113,10 +113,12 @@ proc chain_tail {block chain} {
 }
 
 # Scan flops of each clock, and synchronizer first stages
+# Spare flops stay off the chains. Their clock is tied low, so they have no clock to sort them by.
 set first_stages [dict create]
 set clock_count [dict create clk 0 pclk 0]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match ${spare_prefix}* [$inst getName]]} continue
     set clock [scan_clock $inst]
     if {![dict exists $clock_count $clock]} {
         error "scan_order: [$inst getName] has no clock from clk or pclk"

@@ -95,6 +95,15 @@ set passthru_band 27.6
 set place_seed 1
 set vt_swap_slack 60
 
+# Spare cells
+# A group stands beside each lane, the slot controller, each context bank and the APB logic. Its inputs are
+# tied low by a tie cell of its own, which is not counted in spare_count.
+set spare_prefix spare_
+set spare_mix {NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI22x1 OAI22x1 INVx2 INVx2 BUFx2 SDFHx1}
+set spare_flavor _ASAP7_75t_R
+set spare_tie TIELOx1
+set spare_count 180
+
 # Clock tree
 # Clock wires are estimated on M5, which the tree's upper levels take, rather than at the platform's mixed value.
 set clock_wire_layer M5

@@ -264,7 +264,9 @@ def main():
                 found.append(term)
         return found
 
-    scan_flops = {name for name, value in components.items() if value[0].startswith("SDFH")}
+    spare_prefix = settings["spare_prefix"]
+    spares = {name for name in components if name.startswith(spare_prefix)}
+    scan_flops = {name for name, value in components.items() if value[0].startswith("SDFH") and name not in spares}
     plain_flops = {name for name, value in components.items() if value[0].startswith(("DFFHQN", "DFFASR"))}
     seen = set()
     chains = int(settings["scan_chains"])
@@ -310,6 +312,17 @@ def main():
             tree_ok = False
             break
     check(tree_ok, "scan: every SE pin is reached from scan_en through buffers")
+
+    # Spare cells, each group with its own tie cell
+    ties = {name for name in spares if components[name][0].startswith(settings["spare_tie"])}
+    gates = spares - ties
+    expected = int(settings["spare_count"])
+    unplaced = [name for name in spares if components[name][1] is None]
+    check(len(gates) == expected and ties and not unplaced,
+          f"spare: {len(gates)} spare cells and {len(ties)} tie cells placed, {expected} spare cells expected"
+          + (f"; {unplaced[0]} unplaced" if unplaced else ""))
+    stitched_spares = sorted(spares & seen)
+    check(not stitched_spares, f"spare: no spare flop on a scan chain ({len(stitched_spares)} found)")
 
     print(f"check_floorplan: {len(failures)} failed")
     return 1 if failures else 0

@@ -275,6 +275,28 @@ else
     broken floorplan_keepout "no placed cell to move in $placed_def"
 fi
 
+# Floorplan check: one spare cell left out of the placed DEF, with its pins
+spare_count=$(sed -nE 's/^set spare_count ([0-9]+)$/\1/p' flow/settings.tcl)
+python3 - "$placed_def" "$work/spare_missing.def" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+entry = re.search(r"^    - (spare_\S+) (?!TIELO)\S+ \+ [^\n]*\n", text, re.M)
+if entry:
+    name = entry.group(1)
+    text = text[:entry.start()] + text[entry.end():]
+    text = re.sub(r" \( " + re.escape(name) + r" \S+ \)", "", text)
+    text = re.sub(r"^COMPONENTS (\d+) ;", lambda found: f"COMPONENTS {int(found.group(1)) - 1} ;", text, count=1, flags=re.M)
+    print(f"left out {name}")
+    open(sys.argv[2], "w").write(text)
+PYTHON
+if [ -n "$spare_count" ] && [ -f "$work/spare_missing.def" ]; then
+    expect floorplan_spare fail "FAIL spare: $((spare_count - 1)) spare cells" python3 scripts/check_floorplan.py \
+        --def "$work/spare_missing.def" --settings flow/settings.tcl --pins flow/pin_order.csv \
+        --floorplan build/felloe_eq/floorplan.json
+else
+    broken floorplan_spare "no spare cell in $placed_def or no spare_count in flow/settings.tcl"
+fi
+
 # Route check: a negative setup slack that the pending list does not name
 reports=build/felloe_eq/reports
 if [ -f "$reports/route_summary.txt" ] && [ -f build/felloe_eq/logs/route.log ]; then
