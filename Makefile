@@ -5,8 +5,13 @@ BUILD := build/$(DESIGN)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_LIST ?= rtl/files.f
-FUNC_SDC := constraints/$(DESIGN).func.sdc
-SHIFT_SDC := constraints/$(DESIGN).shift.sdc
+
+# Speed grades
+# One layout serves both grades. It is closed at 1.5 GHz, and each grade's configuration signs it off.
+GRADE := $(DESIGN)_1g5
+GRADES := $(GRADE) $(DESIGN)
+FUNC_SDC := constraints/$(GRADE).func.sdc
+SHIFT_SDC := constraints/$(GRADE).shift.sdc
 export DESIGN_TOP := $(DESIGN)
 export PLATFORM_DIR
 export BUILD_DIR := $(BUILD)
@@ -117,7 +122,7 @@ check: $(BUILD)/place.odb
 
 # Constraints and taps before routing
 early: $(BUILD)/place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def
+	signoff run signoff/$(GRADE).toml --early $(BUILD)/place.def
 
 # Equivalence of the synthesized netlist with the RTL
 equiv: $(BUILD)/synth.v
@@ -198,12 +203,15 @@ views: $(BUILD)/final.gds $(VIEW_SCRIPTS)
 	done
 	$(PNR_RUN) -log $(BUILD)/logs/views_block.log flow/views_block.tcl > /dev/null \
 		|| { tail -20 $(BUILD)/logs/views_block.log; exit 1; }
-	VIEW_MODE=func VIEW_SDC=$(FUNC_SDC) $(PNR_RUN) -log $(BUILD)/logs/views_sdc_func.log flow/views_sdc.tcl > /dev/null \
-		|| { tail -20 $(BUILD)/logs/views_sdc_func.log; exit 1; }
-	VIEW_MODE=shift VIEW_SDC=$(SHIFT_SDC) $(PNR_RUN) -log $(BUILD)/logs/views_sdc_shift.log flow/views_sdc.tcl > /dev/null \
-		|| { tail -20 $(BUILD)/logs/views_sdc_shift.log; exit 1; }
+	for grade in $(GRADES); do \
+		for mode in func shift; do \
+			VIEW_GRADE=$$grade VIEW_MODE=$$mode VIEW_SDC=constraints/$$grade.$$mode.sdc $(PNR_RUN) \
+				-log $(BUILD)/logs/views_sdc_$$grade.$$mode.log flow/views_sdc.tcl > /dev/null \
+				|| { tail -20 $(BUILD)/logs/views_sdc_$$grade.$$mode.log; exit 1; }; \
+		done; \
+	done
 	grep -h "^views:" $(foreach corner,$(VIEW_CORNERS),$(BUILD)/logs/views_$(corner).log) \
-		$(BUILD)/logs/views_block.log $(BUILD)/logs/views_sdc_func.log $(BUILD)/logs/views_sdc_shift.log
+		$(BUILD)/logs/views_block.log $(foreach grade,$(GRADES),$(BUILD)/logs/views_sdc_$(grade).*.log)
 	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
 	python3 flow/views_pins.py --lef $(VIEWS)/$(DESIGN).lef --out $(VIEWS)/$(DESIGN).pins.csv
 	python3 flow/views_scan.py --netlist $(VIEWS)/$(DESIGN).v --chains $(BUILD)/scan_chains.txt \
@@ -218,13 +226,15 @@ views: $(BUILD)/final.gds $(VIEW_SCRIPTS)
 # Sign-off on the final DEF and GDS, and a quick timing look between layouts
 # Options for the whole run, such as SIGNOFF_ARGS=--record
 SIGNOFF_ARGS ?=
+# The layout's own grade is signed off first, then the own checks run, then the 1.35 GHz grade.
 signoff: $(BUILD)/final.gds
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff.status
+	signoff run signoff/$(GRADE).toml $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff.status
 	$(MAKE) own-checks; echo $$? >> $(BUILD)/signoff.status
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); echo $$? >> $(BUILD)/signoff.status
 	! grep -qv '^0$$' $(BUILD)/signoff.status
-SIGNOFF_QUICK_OUT ?= build/signoff/$(DESIGN)-quick
+SIGNOFF_QUICK_OUT ?= build/signoff/$(GRADE)-quick
 signoff-quick: $(BUILD)/final.gds
-	signoff run signoff/$(DESIGN).toml --only slack,electrical --out $(SIGNOFF_QUICK_OUT)
+	signoff run signoff/$(GRADE).toml --only slack,electrical --out $(SIGNOFF_QUICK_OUT)
 
 # Continuous integration
 # Each step is NAME=COMMAND; other makefiles' steps can be added to CI_STEPS. The checks of the sources run in

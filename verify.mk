@@ -1,6 +1,6 @@
 # Verification and own checks, included by the Makefile
 
-.PHONY: model-test vectors-check feed-check docs stage-hashes bench mutants probe xcheck scan-shift passthru-report pin-order layout-check selftest own-checks
+.PHONY: model-test vectors-check feed-check grades docs stage-hashes bench mutants probe bench-4state xcheck scan-shift passthru-report pin-order layout-check selftest own-checks
 
 # Model spot checks
 model-test:
@@ -19,21 +19,29 @@ feed-check:
 	python3 scripts/feed_points.py --out $(BUILD)/feed.toml
 	diff -q signoff/felloe_eq.feed.toml $(BUILD)/feed.toml
 
+# Speed grades differ in the core period alone
+grades:
+	python3 scripts/check_grades.py
+
 # Every document parses without a warning
 docs:
 	python3 scripts/check_docs.py doc/*.rst tb/README.rst tools/README.rst scripts/README.rst tests/faults/README.rst
 
 # Testbench on the RTL, with the locked limits and the design description
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/$(GRADE).toml --only lock,design,bench --out build/signoff/bench
 
 # Coverage and mutants
 mutants:
-	signoff run signoff/$(DESIGN).toml --only coverage,mutants -j 4 --out build/signoff/mutants
+	signoff run signoff/$(GRADE).toml --only coverage,mutants -j 4 --out build/signoff/mutants
 
 # Bench runs with the clock-gate and lane probe bound in
 probe:
 	python3 scripts/run_probe.py
+
+# The testbench's runs in the four-state simulator
+bench-4state:
+	$(BENCH_4STATE_RUN) design_1g5.json
 
 # Four-state run: no control output unknown after reset
 xcheck:
@@ -70,8 +78,8 @@ selftest: $(BUILD)/place.odb
 
 # Steps that CI runs before and after the flow's own
 CI_PRE := "model-test=$(MAKE) model-test" "vectors-check=$(MAKE) vectors-check" \
-	"feed-check=$(MAKE) feed-check" "docs=$(MAKE) docs" "stage-hashes=$(MAKE) stage-hashes" "bench=$(MAKE) bench" \
-	"mutants=$(MAKE) mutants" "probe=$(MAKE) probe" "xcheck=$(MAKE) xcheck"
+	"feed-check=$(MAKE) feed-check" "grades=$(MAKE) grades" "docs=$(MAKE) docs" "stage-hashes=$(MAKE) stage-hashes" "bench=$(MAKE) bench" \
+	"mutants=$(MAKE) mutants" "probe=$(MAKE) probe" "bench-4state=$(MAKE) bench-4state" "xcheck=$(MAKE) xcheck"
 CI_POST := "equiv=$(MAKE) equiv" "pin-order=$(MAKE) pin-order" "layout-check=$(MAKE) layout-check" "scan-shift=$(MAKE) scan-shift" \
 	"selftest=$(MAKE) selftest"
 

@@ -1,7 +1,11 @@
 # Felloe-EQ functional mode
 
+# Core clock period of this speed grade, in ps
+# The grades' constraints differ in this line alone.
+set core_period 740.7
+
 # Clocks
-create_clock -name clk -period 740.7 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 22 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
@@ -88,13 +92,13 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
 # Resets
 # Both resets are asynchronous to every clock and reach only their synchronizers, so each gets one core period
 # from the pin and no hold check.
-set_max_delay -ignore_clock_latency 740.7 -from [get_ports {rst_n presetn}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Clock crossings
 # clk and pclk are asynchronous. Every crossing goes through a synchronizer or carries a word that is held
 # until a synchronized handshake, so it is bounded to one core period and has no hold check.
-set_max_delay -ignore_clock_latency 740.7 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency 740.7 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -13,6 +13,7 @@ from pathlib import Path
 DESIGN = "felloe_eq"
 CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
+GRADES = ("felloe_eq_1g5", "felloe_eq")
 PARTS = ("block",) + MODES
 
 
@@ -20,7 +21,7 @@ def view_files():
     names = [f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v", f"{DESIGN}.pins.csv", f"{DESIGN}.scan.csv"]
     names += [f"{DESIGN}_{corner}.lib" for corner in CORNERS]
     names += [f"{DESIGN}_{corner}.spef" for corner in CORNERS]
-    names += [f"{DESIGN}.{mode}.sdc" for mode in MODES]
+    names += [f"{grade}.{mode}.sdc" for grade in GRADES for mode in MODES]
     return names
 
 
@@ -99,8 +100,7 @@ def main():
         note(f"{name:24} {path.stat().st_size:>11} bytes  sha256 {digest(path)}")
 
     # Constraints that stand alone
-    for mode in MODES:
-        path = views / f"{DESIGN}.{mode}.sdc"
+    for path in [views / f"{grade}.{mode}.sdc" for grade in GRADES for mode in MODES]:
         if not path.is_file():
             continue
         text = path.read_text()

@@ -74,7 +74,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", default="build/felloe_eq/place.def")
     parser.add_argument("--platform", default=platform)
-    parser.add_argument("--sdc", default="constraints/felloe_eq.func.sdc")
+    parser.add_argument("--sdc", default="constraints/felloe_eq_1g5.func.sdc")
     parser.add_argument("--spef", default="")
     parser.add_argument("--work", default="build/checks/layout")
     parser.add_argument("--require-routing", action="store_true", help="fail when the DEF holds no signal wires")

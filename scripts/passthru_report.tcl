@@ -14,7 +14,7 @@ foreach lib [concat [corner_libs $corner] $macro_libs] {
 }
 read_def $::env(PASSTHRU_DEF)
 set ::clock_tree_built 1
-read_sdc $views/$design.func.sdc
+read_sdc $views/${design}_1g5.func.sdc
 read_spef $views/${design}_$corner.spef
 
 # Place of each stage

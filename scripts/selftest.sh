@@ -316,7 +316,7 @@ fi
 python3 - Makefile "$work/hash_order.mk" <<'PYTHON'
 import sys
 text = open(sys.argv[1]).read()
-line = "SHIFT_SDC := constraints/$(DESIGN).shift.sdc\n"
+line = "SHIFT_SDC := constraints/$(GRADE).shift.sdc\n"
 anchor = "# Synthesis\n"
 if line in text and anchor in text:
     text = text.replace(line, "", 1).replace(anchor, line + anchor, 1)
@@ -331,6 +331,42 @@ else
 fi
 STAGE_HASH_DIR="$work/hashes_missing" expect stage_hashes_missing fail "could not list" \
     bash scripts/check_stage_hashes.sh "$work/no_such.mk"
+
+# Speed grades: a 1.5 GHz functional SDC whose setup uncertainty differs from the 1.35 GHz one
+mkdir -p "$work/grades"
+cp constraints/*.sdc "$work/grades/"
+sed -i 's/-setup 22/-setup 12/' "$work/grades/felloe_eq_1g5.func.sdc"
+expect grades_good pass "check_grades: PASS" python3 scripts/check_grades.py
+expect grades_uncertainty fail "line [0-9]+ differs" python3 scripts/check_grades.py --constraints "$work/grades"
+
+# Start layout: a release layout with one macro left out
+python3 - "$placed_def" "$work/macro_gone.def" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+entry = re.search(r"\n    - \S+ fakeram_\w+ [^;]*;", text)
+open(sys.argv[2], "w").write(text[:entry.start()] + text[entry.end():])
+PYTHON
+expect start_def_good pass "16 macros" python3 scripts/start_def.py --def "$placed_def" --release test --tag none \
+    --macros 16 --out "$work/start_good.def"
+expect start_def_macro fail "15 macros, 16 expected" python3 scripts/start_def.py --def "$work/macro_gone.def" \
+    --release test --tag none --macros 16 --out "$work/start_bad.def"
+
+# Four-state bench: the RTL with the fix of review row R1 taken out
+mkdir -p "$work/bench_4state"
+cp -r rtl "$work/bench_4state/"
+if patch -s -p1 -d "$work/bench_4state" < tests/faults/r1_read_wait.patch; then
+    python3 - design_1g5.json "$work/bench_4state/design.json" "$work/bench_4state" <<'PYTHON'
+import json, sys
+design = json.load(open(sys.argv[1]))
+design["files"] = [name.replace("rtl/", sys.argv[3] + "/rtl/", 1) for name in design["files"]]
+design["bench"]["plusargs"] = ["+test=versions,freeze_drain"]
+json.dump(design, open(sys.argv[2], "w"), indent=2)
+PYTHON
+    expect bench_4state_fault fail "bench_4state: FAIL, 1 of 1 runs failed" \
+        bash tools/bench_4state.sh "$work/bench_4state/design.json" "$work/bench_4state/logs"
+else
+    broken bench_4state_fault "the R1 fault did not apply to a copy of rtl/"
+fi
 
 # Document check: a table with a short row
 printf 'Bad\n===\n\n.. list-table::\n   :header-rows: 1\n\n   * - a\n     - b\n   * - c\n' > "$work/short_row.rst"
