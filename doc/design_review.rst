@@ -197,9 +197,10 @@ RTL sketch (flag written at the claim and read in the write cycle, no reset
 on it, enables of the macros kept on with write enables low, the two-cycle
 lag from the ``cd_first`` port to the claim).
 
-The runs named below are those of the ECO's testbench, the patched copy
-that ``eco/freeze.patch`` makes. The planted faults are in ``eco/faults/``,
-and the runs named in bold fail with them.
+The runs named below were those of the ECO's testbench, the patched copy
+that the ECO made. Since the change was rolled into the sources they are
+runs of the testbench in ``tb/``, and the planted faults are in
+``tests/faults/``. The runs named in bold fail with them.
 
 .. list-table::
    :header-rows: 1
@@ -262,3 +263,76 @@ and the runs named in bold fail with them.
      - ``freeze_hold`` (lossless mode, so each new section waits for a slot
        that a frozen pass frees) and ``freeze_stream`` (rate at 0.99 or more
        with every pass frozen). No planted fault covers this row.
+
+1.5 GHz speed grade
+-------------------
+
+The pipeline changes of the 1.5 GHz grade (:doc:`speed_grade`) touch the
+lane's decision loop, its firing and reliability stages, the update path and
+the context macros' write data, so they were reviewed before the RTL was
+changed. The proposed page, the requirements and the specification were
+given to a reviewer who had no part in them. The reviewer built the change
+as the page described it into a scratch copy of the RTL, ran all twelve
+testbench runs in Verilator with the probe bound in and in the four-state
+simulator, ran one copy for each literal reading of the page that looked
+risky, and synthesized one lane with open-source synthesis for a cell
+estimate. Rows S1 to S4 are the faults it reported. The page was corrected
+before the RTL was written.
+
+Cases with no fault: the decision loop at segment starts of lanes 1 to 11
+and across back-to-back sections of different parity with bubbles; the
+latency table edge by edge (first beat still at edge 11); the egress credits
+and FIFO with ``dec_ready`` low (the credit loop stays at 13 cycles against
+16 credits); a section read right after its block's write-back; the frozen
+write-back; each reset alone in mid-pass (no new register needs a reset);
+firing with input bubbles; the table load times (a table of one parity is
+loaded at the first read of its section and again only 256 reads later); the
+update table's two-step change; and the probe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - C1 as first written merged the APB word into the quarter for every
+       register access, so a ``CTX_DATA`` read returned the APB write data
+       bus instead of the context.
+     - serious
+     - The word is merged only for a write. A read loads the quarter
+       unchanged.
+     - every run that reads ``CTX_DATA`` (**apb_race**, **versions**, all
+       twelve in the reviewer's copy)
+   * - S2
+     - L3 and L4 as first written dropped three neighbor rules: the last
+       lane's cell 255 has no +1 term, the tail's +1 step must use the tail's
+       parity (the next section's cell 0 may already be at ``s2``), and lane
+       0's cells 0 and 1 have no -2 term.
+     - minor
+     - The page states the three rules, as the release 1.3 RTL has them.
+     - **extremes**, **boundaries**, **workload**, **backpressure**,
+       **slow_default**, **reset_core**
+   * - S3
+     - L1 as first written zeroed lane 0's ``c[-1]`` column but still
+       selected by the left neighbor's ``t(255)``, which lane 0 never writes.
+       In a four-state simulation every decision of lane 0 then became
+       unknown; two-state runs and silicon were right.
+     - minor
+     - The coefficient is forced to 0 after the select for lane 0's cell 0.
+     - the twelve runs in the four-state simulator (``make bench-4state``, a
+       CI step)
+   * - S4
+     - L1 as first written sliced cell k+1 for all eight values of d(k),
+       which is the speculative stage that row R6 rejected: about 37,000 more
+       cells over 12 lanes (estimate), beyond what the fixed outline holds.
+     - serious
+     - The subtraction moves out of the loop instead: the seven differences
+       ``p - thr[i]`` are formed while d(k-1) selects ``c[-1]``, and each is
+       compared with that coefficient.
+     - synthesized cell count and placed utilization of the RTL change
+       (``runs/``), setup timing at sign-off
+
