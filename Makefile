@@ -192,7 +192,8 @@ $(BUILD)/final.gds: $(BUILD)/final.hash
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_SCRIPTS := flow/views.tcl flow/views_block.tcl flow/views_sdc.tcl flow/views_readback.tcl flow/views_pins.py \
-	flow/views_scan.py flow/views_readback.py
+	flow/views_scan.py flow/views_spares.py flow/views_readback.py
+SPARE_COUNT := $(shell sed -n 's/^set spare_count //p' flow/settings.tcl)
 views: $(BUILD)/final.gds $(VIEW_SCRIPTS)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS) $(BUILD)/logs
@@ -214,6 +215,7 @@ views: $(BUILD)/final.gds $(VIEW_SCRIPTS)
 		$(BUILD)/logs/views_block.log $(foreach grade,$(GRADES),$(BUILD)/logs/views_sdc_$(grade).*.log)
 	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
 	python3 flow/views_pins.py --lef $(VIEWS)/$(DESIGN).lef --out $(VIEWS)/$(DESIGN).pins.csv
+	python3 flow/views_spares.py --def $(BUILD)/final.def --count $(SPARE_COUNT) --out $(VIEWS)/$(DESIGN).spares.csv
 	python3 flow/views_scan.py --netlist $(VIEWS)/$(DESIGN).v --chains $(BUILD)/scan_chains.txt \
 		--out $(VIEWS)/$(DESIGN).scan.csv
 	python3 scripts/check_pin_order.py --lef $(VIEWS)/$(DESIGN).lef --def $(BUILD)/final.def \

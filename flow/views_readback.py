@@ -18,7 +18,8 @@ PARTS = ("block",) + MODES
 
 
 def view_files():
-    names = [f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v", f"{DESIGN}.pins.csv", f"{DESIGN}.scan.csv"]
+    names = [f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v", f"{DESIGN}.pins.csv", f"{DESIGN}.scan.csv",
+             f"{DESIGN}.spares.csv"]
     names += [f"{DESIGN}_{corner}.lib" for corner in CORNERS]
     names += [f"{DESIGN}_{corner}.spef" for corner in CORNERS]
     names += [f"{grade}.{mode}.sdc" for grade in GRADES for mode in MODES]
