@@ -39,8 +39,8 @@ Clocks, resets and test
      - in
      -
      - north
-     - Core clock, 1.35 GHz (740.7 ps) in the functional mode and 100 MHz in
-       the shift mode.
+     - Core clock, 1.35 GHz (740.7 ps) or, in the 1.5 GHz grade, 666.6 ps in
+       the functional mode, and 100 MHz in the shift mode.
    * - ``pclk``
      - 1
      - in

@@ -1,13 +1,58 @@
 Releases
 ========
 
-Release 1.3 of ``felloe_eq`` adds ``CTRL.FREEZE`` and
-``STATUS.UPDATES_PENDING`` to the routed layout of release 1.2 by a
-functional ECO, so firmware can stop the adaptation without stopping the
-equalizer. It is tagged ``v1.3``. Release 1.2 (tag ``v1.2``) is the layout
-that the ECO starts from, and ``make`` still rebuilds it exactly. Release 1.1
-(tag ``v1.1``) was signed off too and stays buildable from its tag; release
-1.0 (tag ``v1.0``) was not signed off. Their records follow.
+Release 1.4 of ``felloe_eq`` is a 1.5 GHz speed grade that drops into the
+slot of the 1.35 GHz macro, built from sources that carry release 1.3's
+function (:doc:`speed_grade`). It is in progress and not released. Release
+1.3 (tag ``v1.3``) adds ``CTRL.FREEZE`` and ``STATUS.UPDATES_PENDING`` to the
+routed layout of release 1.2 by a functional ECO, so firmware can stop the
+adaptation without stopping the equalizer. Release 1.2 (tag ``v1.2``) is the
+layout that the ECO starts from. Release 1.1 (tag ``v1.1``) was signed off
+too and stays buildable from its tag; release 1.0 (tag ``v1.0``) was not
+signed off. Their records follow.
+
+Building an earlier release
+---------------------------
+
+Main no longer carries the ECO's patch, stages or configuration, so releases
+1.3 and 1.2 are built from their tags. Clone the repository, check out the
+tag and build into an empty build folder:
+
+.. code-block:: sh
+
+   git clone REPOSITORY release && cd release && git checkout v1.3
+   make final freeze-final        # release 1.2's layout, then the ECO on it
+   make signoff                   # both configurations, as in run r19
+
+This was tried on 2026-12-23 from clones of the repository at ``v1.3`` and
+``v1.2``, each into an empty build folder, with the flow's thread count as
+committed. ``make final freeze-final`` at ``v1.3`` took 6.4 minutes and
+``make final`` at ``v1.2`` 4.5 minutes. The final DEFs equal the released
+ones byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag
+     - Target
+     - Final DEF MD5
+     - Released
+   * - ``v1.3``
+     - ``make final``
+     - ``121629958014fd01c2f9d2b697ea4fe4``
+     - release 1.2's (r17)
+   * - ``v1.3``
+     - ``make freeze-final``
+     - ``ad3e9508675eaaf95c0bb2ef230bef73``
+     - release 1.3's (r19)
+   * - ``v1.2``
+     - ``make final``
+     - ``121629958014fd01c2f9d2b697ea4fe4``
+     - release 1.2's (r17)
+
+Sign-off was not run again on these builds. The start layout of the
+1.5 GHz grade's frozen check (``signoff/release_1_3_start.def``) was written
+from the ``v1.3`` build's ECO DEF with ``scripts/start_def.py``.
 
 Release 1.3
 -----------

@@ -12,7 +12,8 @@ an update pass adapts the coefficients and state means of the section's
 block with a power-of-two LMS update.
 
 The block is delivered as one flat ASAP7 hard macro, ``felloe_eq``, with 16
-single-port SRAM macros, at 1.35 GHz. This document is the specification
+single-port SRAM macros, in two speed grades from one layout: 1.35 GHz and
+1.5 GHz (:doc:`speed_grade`). This document is the specification
 that the RTL, the reference model in ``model/`` and the testbench in ``tb/``
 are built from. Port and register details are in :doc:`interface`.
 
@@ -406,7 +407,7 @@ within the transfer.
 Resets and clocks
 -----------------
 
-``clk`` (1.35 GHz) runs the data path. ``pclk`` (100 MHz, asynchronous to
+``clk`` (1.35 GHz, or 1.5 GHz in the faster grade) runs the data path. ``pclk`` (100 MHz, asynchronous to
 ``clk``) runs the APB registers. ``rst_n`` resets the core domain and
 ``presetn`` the APB domain, both active low. Both clocks run while a reset is
 held.
@@ -463,6 +464,17 @@ Every register but the reset synchronizers is a mux-D scan flop with a
 synchronous reset or none. Clock gates are instantiated per lane and per
 pipeline group, enabled by data valid, and opened by reset and by
 ``scan_en``, so that every register sees the reset and the shift clock.
+
+Spare cells
+-----------
+
+The layout carries 180 spare cells for later metal-only changes, in 18 groups
+of ten: one beside each lane, one at the slot controller, one beside each
+context bank and one beside the APB logic. Each group holds two NAND2, two
+NOR2, one AOI22, one OAI22, two inverters, one buffer and one scan flop,
+with every input tied low through the group's tie cell. They take no part in
+the function, scan or the clock tree until a change connects them.
+:doc:`floorplan` gives their places.
 
 Pipeline and latency
 --------------------
@@ -542,7 +554,7 @@ Clocking and timing budgets
      - Uncertainty (setup, hold)
    * - ``clk``
      - func
-     - 740.7 ps
+     - 740.7 ps (1.35 GHz grade), 666.6 ps (1.5 GHz grade)
      - 22 ps, 8 ps
    * - ``pclk``
      - func
