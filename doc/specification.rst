@@ -485,10 +485,15 @@ beat leaves at most 12 cycles after its first raw read, without
 backpressure.
 
 Cell k+1's partial value, holding its +1, +2 and -2 terms, is registered one
-stage ahead of its slicing. In the last stage the decision of cell k selects
-coefficient ``c[-1][d(k)]``, which is taken from the partial value, and the
-result is sliced, all in one cycle. Lane 0's cell 0 and the segment starts
-select with the tentative decision or no term, as the neighbor table says.
+stage ahead of its slicing. Its +1 term is subtracted as the cell enters the
+last place of the neighbor window, its +2 term when it fires, and its -2 term
+in the next stage. In the last stage the seven differences between the
+partial value and the thresholds are formed while the decision of cell k
+selects coefficient ``c[-1][d(k)]``, and each difference is compared with
+that coefficient, all in one cycle: threshold i is reached when the partial
+value minus ``thr[i]`` is at least the coefficient. Lane 0's cell 0 and the
+segment starts select with the tentative decision or no term, as the
+neighbor table says.
 
 The first output beat is counted from the clock edge at which a raw macro
 samples the address of offset 0 for equalization (edge 0):
@@ -507,9 +512,10 @@ samples the address of offset 0 for equalization (edge 0):
    * - 3
      - tentative decisions t(k)
    * - 5
-     - t(2) registered, the last neighbor that cell 0 needs
+     - t(2) registered, the last neighbor that cell 0 needs; cell 0's +1
+       term subtracted
    * - 6
-     - cell 0's +1 and +2 terms subtracted
+     - cell 0's +2 term subtracted
    * - 7
      - cell 0's partial value with its -2 term
    * - 8

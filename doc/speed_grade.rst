@@ -71,14 +71,18 @@ L1, thresholds moved to the partial value
     formed beside the loop for the reliability. Lane 0's cell 0 takes no
     ``c[-1]`` term, and the select is forced to 0 there, so that no unknown
     value reaches the decision in a four-state simulation. The values cannot
-    wrap: ``p`` lies in -541 to 2528 and ``v`` in -1053 to 3040, within the
-    13-bit range.
+    wrap: ``p`` lies in -1533 to 2528 and ``v`` in -2044 to 3040, within the
+    13-bit range, and the differences take 14 bits.
 
 L2, reliability from two differences
     The seven differences ``v - thr[i]`` are formed in parallel in the
     reliability stage while the decision selects which two bound it, so the
     threshold select no longer precedes the subtraction. Magnitude, shift,
-    saturation and minimum follow as before. No cycle is added.
+    saturation and minimum follow as before, the magnitude of a negative
+    difference as its inverse with the 1 added after the shift. The stage
+    takes its thresholds and shift from registers loaded with the cell's
+    parity one stage earlier, so no parity select precedes the subtraction
+    either. No cycle is added.
 
 L3, firing in two steps
     Cell k's +1 term is subtracted in the cycle that moves cell k into the

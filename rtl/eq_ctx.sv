@@ -395,8 +395,9 @@ module eq_ctx (
   end
 
   // register access word
-  logic [127:0] reg_quarter;
+  logic [127:0] reg_read_quarter;
   logic [127:0] reg_merged;
+  logic [127:0] reg_quarter;
   logic         gclk_quarter;
 
   eq_clock_gate u_gate_quarter (
@@ -406,21 +407,24 @@ module eq_ctx (
     .gclk    (gclk_quarter)
   );
 
-  always_ff @(posedge gclk_quarter) begin
-    reg_quarter <= mem_rdata[128*reg_word[3:2] +: 128];
-  end
+  // merge the written word as the quarter is loaded
+  // A read loads the quarter unchanged, because its data is returned from here. Each word is chosen by a
+  // constant slice, because a variable part-select on the left side is turned by some readers into a shift
+  // of a 32-bit value.
+  assign reg_read_quarter = mem_rdata[128*reg_word[3:2] +: 128];
 
-  // merge the written word
-  // Each word is chosen by a constant slice, because a variable part-select
-  // on the left side is turned by some readers into a shift of a 32-bit value.
   always_comb begin
     for (int word = 0; word < 4; word++) begin
-      if (reg_word[1:0] == 2'(word)) begin
+      if (reg_write && reg_word[1:0] == 2'(word)) begin
         reg_merged[32*word +: 32] = reg_wdata;
       end else begin
-        reg_merged[32*word +: 32] = reg_quarter[32*word +: 32];
+        reg_merged[32*word +: 32] = reg_read_quarter[32*word +: 32];
       end
     end
+  end
+
+  always_ff @(posedge gclk_quarter) begin
+    reg_quarter <= reg_merged;
   end
 
   assign apb_rsp = op == OP_REGISTER && step == 4'd2;
@@ -470,8 +474,27 @@ module eq_ctx (
     end
   end
 
+  // choose each macro's write data by a register of its own
+  // The choice reaches 512 data pins, so it is made when the operation starts, one copy for each macro.
+  logic [3:0] wdata_from_write_back;
+
+  always_ff @(posedge clk) begin
+    if (start_read || start_write_back || start_register) begin
+      wdata_from_write_back <= {4{start_write_back}};
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      if (wdata_from_write_back[m]) begin
+        mem_wdata[128*m +: 128] = m == 3 ? {wb_old[511:416], wb_new[415:384]} : wb_new[128*m +: 128];
+      end else begin
+        mem_wdata[128*m +: 128] = reg_quarter;
+      end
+    end
+  end
+
   assign mem_addr = op_block;
-  assign mem_wdata = op == OP_WRITE_BACK ? {wb_old[511:416], wb_new} : {4{reg_merged}};
 
   // equalizer tables, current and next by section parity
   logic [511:0] eq_source;

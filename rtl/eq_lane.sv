@@ -92,6 +92,19 @@ module eq_lane #(
     return count_seven(reached);
   endfunction
 
+  // subtract every threshold from a value, seven 14-bit results
+  function automatic logic [97:0] threshold_differences(input logic signed [12:0] value, input logic [83:0] thresholds);
+    logic signed [11:0] threshold;
+    logic signed [13:0] difference;
+    logic [97:0] differences;
+    for (int j = 0; j < 7; j++) begin
+      threshold = thresholds[12*j +: 12];
+      difference = value - threshold;
+      differences[14*j +: 14] = difference;
+    end
+    return differences;
+  endfunction
+
   function automatic logic [2:0] slice_code(input logic [4:0] code, input logic [83:0] thresholds);
     return slice_value({3'b000, code, 5'b00000}, thresholds);
   endfunction
@@ -104,36 +117,39 @@ module eq_lane #(
     return means[12*state +: 12];
   endfunction
 
-  function automatic logic [3:0] saturate_distance(input logic [12:0] distance, input logic [2:0] shift);
+  // scale a distance given as a signed difference, saturating at 15
+  // A negative difference is inverted and its +1 added after the shift, which
+  // keeps a 13-bit negation out of the reliability path. The +1 reaches the
+  // scaled value only when every bit shifted out is 1. Differences of -8192
+  // would differ from a true negation but cannot occur.
+  function automatic logic [3:0] scaled_distance(input logic signed [13:0] difference, input logic [2:0] shift);
+    logic [12:0] inverted;
     logic [12:0] scaled;
-    scaled = distance >> shift;
-    if (scaled > 13'd15) begin
+    logic [6:0] dropped;
+    logic carry;
+    inverted = difference[13] ? ~difference[12:0] : difference[12:0];
+    scaled = inverted >> shift;
+    dropped = ~(7'h7f << shift);
+    carry = difference[13] && ((inverted[6:0] & dropped) == dropped);
+    if (scaled >= 13'd15) begin
       return 4'd15;
     end
-    return scaled[3:0];
+    return scaled[3:0] + {3'b000, carry};
   endfunction
 
-  function automatic logic [3:0] reliability(input logic signed [12:0] value, input logic [2:0] decision, input logic [83:0] thresholds, input logic [2:0] shift);
-    logic [95:0] padded;
+  function automatic logic [3:0] reliability(input logic [97:0] differences, input logic [2:0] decision, input logic [2:0] shift);
+    logic [111:0] padded;
     logic [2:0] lower_index;
-    logic signed [11:0] lower_threshold;
-    logic signed [11:0] upper_threshold;
     logic signed [13:0] lower_difference;
     logic signed [13:0] upper_difference;
-    logic [12:0] lower_distance;
-    logic [12:0] upper_distance;
     logic [3:0] lower_rel;
     logic [3:0] upper_rel;
-    padded = {12'd0, thresholds};
+    padded = {14'd0, differences};
     lower_index = decision - 3'd1;
-    lower_threshold = padded[12*lower_index +: 12];
-    upper_threshold = padded[12*decision +: 12];
-    lower_difference = value - lower_threshold;
-    upper_difference = value - upper_threshold;
-    lower_distance = lower_difference[13] ? 13'(-lower_difference) : lower_difference[12:0];
-    upper_distance = upper_difference[13] ? 13'(-upper_difference) : upper_difference[12:0];
-    lower_rel = saturate_distance(lower_distance, shift);
-    upper_rel = saturate_distance(upper_distance, shift);
+    lower_difference = padded[14*lower_index +: 14];
+    upper_difference = padded[14*decision +: 14];
+    lower_rel = scaled_distance(lower_difference, shift);
+    upper_rel = scaled_distance(upper_difference, shift);
     // a missing bounding threshold counts as distance 4095, which always saturates
     if (decision == 3'd0) begin
       lower_rel = 4'd15;
@@ -179,15 +195,21 @@ module eq_lane #(
   logic [2:0] w1_t;
   logic w1_first;
   logic w1_second;
-  logic [4:0] w2_code;
+  logic signed [12:0] w2_partial;
   logic w2_first;
   logic w2_second;
 
   logic [1:0] eq_tail;
-  logic [4:0] eq_tail_code;
   logic [4:0] eq_tail_next_code;
-  logic [2:0] eq_tail_t;
   logic eq_tail_parity;
+  logic signed [12:0] eq_tail_partial;
+
+  logic [4:0] plus1_code;
+  logic plus1_parity;
+  logic [2:0] plus1_state;
+  logic plus1_exists;
+  logic [319:0] plus1_coef;
+  logic signed [12:0] plus1_partial;
 
   logic fire_normal;
   logic fire_valid;
@@ -195,10 +217,8 @@ module eq_lane #(
   logic fire_second;
   logic fire_last;
   logic fire_parity;
-  logic [4:0] fire_code;
-  logic [2:0] fire_t_plus1;
+  logic signed [12:0] fire_plus1_partial;
   logic [2:0] fire_t_plus2;
-  logic fire_has_plus1;
   logic fire_has_plus2;
   logic [319:0] fire_coef;
   logic signed [12:0] fire_partial;
@@ -209,9 +229,10 @@ module eq_lane #(
   logic s3_last;
   logic s3_parity;
   logic signed [12:0] s3_partial;
+  logic [79:0] s3_minus2_column;
 
-  logic [319:0] s3_coef;
   logic [2:0] s3_state_minus2;
+  logic signed [9:0] s3_minus2;
   logic s3_has_minus2;
   logic signed [12:0] s3_partial_next;
 
@@ -225,6 +246,9 @@ module eq_lane #(
   logic [83:0] s4_thr;
   logic [2:0] s4_state_minus1;
   logic signed [9:0] s4_minus1;
+  logic [97:0] s4_difference;
+  logic [6:0] s4_reached;
+  logic [2:0] s4_decision;
   logic signed [12:0] s4_value;
 
   logic s5_valid;
@@ -237,6 +261,7 @@ module eq_lane #(
 
   logic [83:0] s5_thr;
   logic [2:0] s5_rel_shift;
+  logic [97:0] s5_difference;
 
   // open the gate while any cell is in flight
   assign eq_busy = eq_valid | s1_valid | s2_valid | s3_valid | s4_valid | s5_valid | out_valid | (eq_tail != 2'd0) | (eq_pending != 4'd0);
@@ -358,7 +383,7 @@ module eq_lane #(
       w1_t <= s2_t;
       w1_first <= s2_first;
       w1_second <= s2_second;
-      w2_code <= w1_code;
+      w2_partial <= plus1_partial;
       w2_first <= w1_first;
       w2_second <= w1_second;
     end
@@ -379,15 +404,40 @@ module eq_lane #(
     end
   end
 
+  // choose the cell that takes its +1 term
+  // A tail cell takes its +1 term in the cycle before it fires, with the
+  // tail's own parity, because s2 may already hold the next section.
+  always_comb begin
+    plus1_code = w1_code;
+    plus1_parity = s2_parity;
+    plus1_state = s2_t;
+    plus1_exists = 1'b1;
+    if (eq_tail == 2'd1) begin
+      plus1_code = eq_tail_next_code;
+      plus1_parity = eq_tail_parity;
+      plus1_state = eq_t_right0[eq_tail_parity];
+      plus1_exists = HAS_RIGHT;
+    end
+  end
+
+  // subtract the +1 term
+  assign plus1_coef = plus1_parity ? tab_b_coef : tab_a_coef;
+
+  always_comb begin
+    plus1_partial = {3'b000, plus1_code, 5'b00000};
+    if (plus1_exists) begin
+      plus1_partial = plus1_partial - coefficient(plus1_coef, POS_PLUS1, plus1_state);
+    end
+  end
+
+  // hold the tail cells
   always_ff @(posedge eq_clk) begin
     if (fire_normal && s2_last) begin
-      eq_tail_code <= w1_code;
       eq_tail_next_code <= s2_code;
-      eq_tail_t <= s2_t;
       eq_tail_parity <= s2_parity;
+      eq_tail_partial <= plus1_partial;
     end else if (eq_tail == 2'd1) begin
-      eq_tail_code <= eq_tail_next_code;
-      eq_tail_t <= eq_t_right0[eq_tail_parity];
+      eq_tail_partial <= plus1_partial;
     end
   end
 
@@ -397,10 +447,8 @@ module eq_lane #(
     fire_second = w2_second;
     fire_last = 1'b0;
     fire_parity = s2_parity;
-    fire_code = w2_code;
-    fire_t_plus1 = w1_t;
+    fire_plus1_partial = w2_partial;
     fire_t_plus2 = s2_t;
-    fire_has_plus1 = 1'b1;
     fire_has_plus2 = 1'b1;
     if (eq_tail != 2'd0) begin
       fire_valid = 1'b1;
@@ -408,22 +456,17 @@ module eq_lane #(
       fire_second = 1'b0;
       fire_last = eq_tail == 2'd2;
       fire_parity = eq_tail_parity;
-      fire_code = eq_tail_code;
-      fire_t_plus1 = eq_tail_t;
+      fire_plus1_partial = eq_tail_partial;
       fire_t_plus2 = (eq_tail == 2'd1) ? eq_t_right0[eq_tail_parity] : eq_t_right1[eq_tail_parity];
-      fire_has_plus1 = HAS_RIGHT || (eq_tail == 2'd1);
       fire_has_plus2 = HAS_RIGHT;
     end
   end
 
-  // subtract the +1 and +2 terms
+  // subtract the +2 term
   assign fire_coef = fire_parity ? tab_b_coef : tab_a_coef;
 
   always_comb begin
-    fire_partial = {3'b000, fire_code, 5'b00000};
-    if (fire_has_plus1) begin
-      fire_partial = fire_partial - coefficient(fire_coef, POS_PLUS1, fire_t_plus1);
-    end
+    fire_partial = fire_plus1_partial;
     if (fire_has_plus2) begin
       fire_partial = fire_partial - coefficient(fire_coef, POS_PLUS2, fire_t_plus2);
     end
@@ -443,13 +486,12 @@ module eq_lane #(
     s3_last <= fire_last;
     s3_parity <= fire_parity;
     s3_partial <= fire_partial;
+    s3_minus2_column <= fire_coef[80*POS_MINUS2 +: 80];
   end
 
   // subtract the -2 term
   // d(k-2) is still the newest decision when cell k-1 is being sliced in the
   // same cycle, and the one before it otherwise.
-  assign s3_coef = s3_parity ? tab_b_coef : tab_a_coef;
-
   always_comb begin
     if (s3_first) begin
       s3_state_minus2 = eq_t_left254;
@@ -460,10 +502,11 @@ module eq_lane #(
     end else begin
       s3_state_minus2 = decision_prev;
     end
+    s3_minus2 = s3_minus2_column[10*s3_state_minus2 +: 10];
     s3_has_minus2 = HAS_LEFT || !(s3_first || s3_second);
     s3_partial_next = s3_partial;
     if (s3_has_minus2) begin
-      s3_partial_next = s3_partial - coefficient(s3_coef, POS_MINUS2, s3_state_minus2);
+      s3_partial_next = s3_partial - s3_minus2;
     end
   end
 
@@ -482,9 +525,15 @@ module eq_lane #(
     s4_partial <= s3_partial_next;
   end
 
-  // decision loop: select c[-1] by d(k-1), subtract and slice
-  assign s4_coef = s4_parity ? tab_b_coef : tab_a_coef;
+  // subtract the thresholds from the partial value beside the loop
   assign s4_thr = s4_parity ? tab_b_thr : tab_a_thr;
+
+  assign s4_difference = threshold_differences(s4_partial, s4_thr);
+
+  // decision loop: select c[-1] by d(k-1)
+  // Lane 0's cell 0 forces the term to 0 after the select, so that its
+  // unwritten left neighbor never reaches the decision as an unknown.
+  assign s4_coef = s4_parity ? tab_b_coef : tab_a_coef;
   assign s4_state_minus1 = s4_first ? eq_t_left255 : decision;
 
   always_comb begin
@@ -494,6 +543,16 @@ module eq_lane #(
     end
   end
 
+  // count the thresholds that v reaches
+  always_comb begin
+    for (int j = 0; j < 7; j++) begin
+      s4_reached[j] = $signed(s4_difference[14*j +: 14]) >= s4_minus1;
+    end
+  end
+
+  assign s4_decision = count_seven(s4_reached);
+
+  // form v for the reliability
   assign s4_value = s4_partial - s4_minus1;
 
   always_ff @(posedge eq_clk) begin
@@ -506,7 +565,7 @@ module eq_lane #(
 
   always_ff @(posedge eq_clk) begin
     if (s4_valid) begin
-      decision <= slice_value(s4_value, s4_thr);
+      decision <= s4_decision;
       decision_prev <= decision;
     end
   end
@@ -518,12 +577,20 @@ module eq_lane #(
     s5_parity <= s4_parity;
   end
 
+  // take the reliability's table along
+  // The parity select ahead of the subtraction cost the reliability stage about 135 ps. A table is never
+  // loaded again while a cell of its section is in the lane, so reading it one cycle earlier is the same.
+  always_ff @(posedge eq_clk) begin
+    s5_thr <= s4_thr;
+    s5_rel_shift <= s4_parity ? tab_b_rel_shift : tab_a_rel_shift;
+  end
+
   assign dec_wr_valid = s5_valid;
   assign dec_wr_dec = decision;
 
   // reliability and output registers
-  assign s5_thr = s5_parity ? tab_b_thr : tab_a_thr;
-  assign s5_rel_shift = s5_parity ? tab_b_rel_shift : tab_a_rel_shift;
+  // subtract every threshold from v
+  assign s5_difference = threshold_differences(s5_value, s5_thr);
 
   always_ff @(posedge eq_clk) begin
     if (!rst_n) begin
@@ -538,7 +605,7 @@ module eq_lane #(
     out_last <= s5_last;
     out_parity <= s5_parity;
     out_dec <= decision;
-    out_rel <= reliability(s5_value, decision, s5_thr, s5_rel_shift);
+    out_rel <= reliability(s5_difference, decision, s5_rel_shift);
   end
 
   // update stream
@@ -609,15 +676,18 @@ module eq_lane #(
   logic [2:0] up_fire_cs;
   logic [11:0] up_fire_state;
   logic [3:0] up_fire_exist;
-  logic signed [13:0] up_fire_error;
+  logic signed [13:0] up_fire_left_sum;
+  logic signed [10:0] up_fire_right_sum;
 
   logic u3_valid;
   logic u3_first;
   logic u3_last;
-  logic signed [13:0] u3_error;
+  logic signed [13:0] u3_left_sum;
+  logic signed [10:0] u3_right_sum;
   logic [3:0] u3_exist;
   logic [11:0] u3_state;
   logic [2:0] u3_cs;
+  logic signed [13:0] u3_error;
   logic [12:0] u3_magnitude;
 
   // open the gate while any cell is in flight
@@ -823,15 +893,25 @@ module eq_lane #(
     end
   end
 
-  // equalized value minus the mean of the corrected state
+  // subtract the mean and the left terms from the code
   always_comb begin
-    up_fire_error = {4'b0000, up_fire_code, 5'b00000};
-    for (int p = 0; p < 4; p++) begin
+    up_fire_left_sum = {4'b0000, up_fire_code, 5'b00000};
+    up_fire_left_sum = up_fire_left_sum - state_mean(tab_u_mean, up_fire_cs);
+    for (int p = POS_MINUS2; p <= POS_MINUS1; p++) begin
       if (up_fire_exist[p]) begin
-        up_fire_error = up_fire_error - coefficient(tab_u_coef, p, up_fire_state[3*p +: 3]);
+        up_fire_left_sum = up_fire_left_sum - coefficient(tab_u_coef, p, up_fire_state[3*p +: 3]);
       end
     end
-    up_fire_error = up_fire_error - state_mean(tab_u_mean, up_fire_cs);
+  end
+
+  // add the right terms apart
+  always_comb begin
+    up_fire_right_sum = 11'sd0;
+    for (int p = POS_PLUS1; p <= POS_PLUS2; p++) begin
+      if (up_fire_exist[p]) begin
+        up_fire_right_sum = up_fire_right_sum + coefficient(tab_u_coef, p, up_fire_state[3*p +: 3]);
+      end
+    end
   end
 
   always_ff @(posedge up_clk) begin
@@ -845,13 +925,15 @@ module eq_lane #(
   always_ff @(posedge up_clk) begin
     u3_first <= up_fire_first;
     u3_last <= up_fire_last;
-    u3_error <= up_fire_error;
+    u3_left_sum <= up_fire_left_sum;
+    u3_right_sum <= up_fire_right_sum;
     u3_exist <= up_fire_exist;
     u3_state <= up_fire_state;
     u3_cs <= up_fire_cs;
   end
 
   // quantize the error to a signed power of two
+  assign u3_error = u3_left_sum - u3_right_sum;
   assign u3_magnitude = u3_error[13] ? 13'(-u3_error) : u3_error[12:0];
 
   always_ff @(posedge up_clk) begin
