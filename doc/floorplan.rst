@@ -42,7 +42,14 @@ The die is 297.216 x 185.76 um (55,211 um2, 1.600 : 1) and the core
 292.896 x 181.44 um (53,143 um2), which gives 55.95% for the freeze netlist.
 ``flow/floorplan.py`` holds the two freeze areas and repeats this
 arithmetic, and it prints the utilization of the netlist being built beside
-it. The macros take 16,853.8 um2 (eight ``fakeram_256x128`` of 16.72 x 84 um
+it.
+
+The 1.5 GHz grade drops into the slot of the 1.35 GHz macro, so it keeps this
+outline. Its RTL freeze netlist (commit ``7eb0d7d``) has 14,350.7 um2 of
+cells before scan insertion, which gives a starting utilization of
+(14,350.7 + 16,853.8) / 53,143 = 58.72%. ``flow/floorplan.py`` holds that
+area too, and the floorplan check holds the starting utilization of the
+netlist being built to within one point of it. The macros take 16,853.8 um2 (eight ``fakeram_256x128`` of 16.72 x 84 um
 and eight ``fakeram_256x64`` of 16.72 x 42 um).
 
 The first layouts sized the core, not the die, at 1.6 : 1, which made the

@@ -18,9 +18,13 @@ END_HALO = 2.0
 CHANNEL = 10.0
 JOINT = 1.08
 
-# Areas of the RTL freeze netlist (commit bc7cb49, LANES = 12), cells before scan insertion
+# Areas of the netlist that fixed the outline (RTL freeze of releases 1.0 to 1.3, commit bc7cb49, LANES = 12),
+# cells before scan insertion. The 1.5 GHz grade keeps that outline, so these stay.
 FREEZE_CELL_AREA = 12881.8
 FREEZE_MACRO_AREA = 16853.8
+
+# Cell area of the 1.5 GHz grade's RTL freeze netlist (commit 7eb0d7d), before scan insertion
+GRADE_FREEZE_CELL_AREA = 14350.7
 
 
 def lef_sizes(paths):
@@ -94,11 +98,13 @@ def main():
     print(f"floorplan: {cell_count} cells, {cell_area:.1f} um2; {macro_count} macros, {macro_area:.1f} um2")
 
     core_width, core_height, die_width, die_height, row_width = outline()
-    frozen = (FREEZE_CELL_AREA + FREEZE_MACRO_AREA) / (core_width * core_height)
+    frozen = (GRADE_FREEZE_CELL_AREA + FREEZE_MACRO_AREA) / (core_width * core_height)
+    outline_frozen = (FREEZE_CELL_AREA + FREEZE_MACRO_AREA) / (core_width * core_height)
     utilization = (cell_area + macro_area) / (core_width * core_height)
     print(f"floorplan: die {die_width} x {die_height} um, {die_width * die_height:.0f} um2, aspect "
           f"{die_width / die_height:.4f}; core {core_width} x {core_height} um")
-    print(f"floorplan: utilization {100 * frozen:.2f}% for the freeze netlist, {100 * utilization:.2f}% for this one")
+    print(f"floorplan: utilization {100 * outline_frozen:.2f}% for the netlist that fixed the outline, "
+          f"{100 * frozen:.2f}% for the 1.5 GHz freeze netlist, {100 * utilization:.2f}% for this one")
 
     figures = {
         "cells": cell_count, "cell_area_um2": round(cell_area, 1),
@@ -106,7 +112,7 @@ def main():
         "die_width_um": die_width, "die_height_um": die_height,
         "core_width_um": core_width, "core_height_um": core_height,
         "core_margin_um": CORE_MARGIN, "utilization": round(utilization, 4),
-        "freeze_utilization": round(frozen, 4),
+        "freeze_utilization": round(frozen, 4), "outline_utilization": round(outline_frozen, 4),
         "macro_row_um": round(row_width, 2),
     }
     Path(args.out_json).write_text(json.dumps(figures, indent=2) + "\n")
