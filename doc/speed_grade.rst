@@ -17,7 +17,7 @@ Why the pipeline changes
 ------------------------
 
 Release 1.3's sources were synthesized and placed at 666.6 ps with the flow
-of release 1.3 (placement probe p1, ideal clocks, repair on). Placement ended
+of release 1.3 (placement probe p09, ideal clocks, repair on). Placement ended
 at -28.0 ps worst setup with 50 failing endpoints, every one inside a lane,
 and with 31.2% SLVT cells against the bound of 28%. The failing endpoints
 group by stage:
@@ -114,6 +114,40 @@ C1, context write data from registers
     Each macro's write data is chosen by a register
     of its own (four copies) between the write-back word and the merged
     APB word. The write enables, addresses and step counts do not change.
+
+Effect
+------
+
+The table compares release 1.3's sources with the changed RTL at 666.6 ps,
+each synthesized and laid out by the same flow (runs in ``runs/runs.csv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Synthesized cells
+     - Worst setup at SS
+     - SLVT
+   * - p09
+     - release 1.3's function
+     - 84,461
+     - -28.0 ps placed, 50 failing lane endpoints
+     - 31.2% placed
+   * - g06
+     - C1 alone
+     - 84,560
+     - -17.2 ps routed, 64 failing (decision, reliability)
+     - 32.5% routed
+   * - g07
+     - all changes (commit ``7eb0d7d``)
+     - 94,244
+     - +1.8 ps routed, none failing
+     - 26.9% routed
+
+The changes cost 9,800 cells (11.6%), most of them in the fourteen
+14-bit subtractions that the last two stages of each lane now form and in
+the registered ``c[-2]`` column and reliability table.
 
 Tables and their load times
 ---------------------------

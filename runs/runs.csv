@@ -36,3 +36,8 @@ e01,2026-12-22,60d71cd with test_mode held in the logic difference,ECO final (ro
 r18e,2026-12-22,60d71cd,FREEZE ECO on r18's database and its whole sign-off (SIGNOFF PASS; 58 cells added; 5 removed; 0 moved),15.6,0.0,9.7,0,0,32998
 r19,2026-12-22,fd8dde5,whole sign-off of both configurations by one make signoff from a clean checkout (base SIGNOFF PASS; final DEF equal to r17's; release bars SIGNOFF PASS),15.6,0.0,9.7,0,0,32990
 r19e,2026-12-22,fd8dde5,FREEZE ECO built and signed off by the same make signoff (SIGNOFF PASS; final DEF equal to r18e's; release bars SIGNOFF PASS),15.6,0.0,9.7,0,0,32998
+p09,2026-12-23,57c5a34 (release 1.3's function rolled in) at 666.6 ps,place,-28.0,-3100.7,9.6,not routed,not routed,32448
+g06,2026-12-23,0e982a1 + context write data change C1 in the working tree,final (router; lanes unchanged),-17.2,-522.2,9.9,0,0,33458
+p10,2026-12-23,0e982a1 + lane change L1 to L4 and U1 (first version) and C1,place,-9.2,-165.3,9.5,not routed,not routed,33774
+p11,2026-12-23,0e982a1 + lane change (magnitude after the shift) and C1,place,-0.9,-0.9,9.5,not routed,not routed,33883
+g07,2026-12-23,7eb0d7d,final (router; route check passed; SLVT 26.9%),1.8,0.0,8.4,0,0,34827
