@@ -106,14 +106,18 @@ proc input_port {net} {
 }
 
 # Count the objects
-set counts [dict create instances 0 hold_buffers 0 scan_flops 0 other_flops 0 clock_gates 0 clock_buffers 0 macros 0]
+# Spare cells (names starting with spare_prefix) are counted apart: their spare scan flops are in no chain.
+set counts [dict create instances 0 hold_buffers 0 scan_flops 0 other_flops 0 clock_gates 0 clock_buffers 0 macros 0 \
+    spare_cells 0]
 set hold_buffers {}
 set scan_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
     dict incr counts instances
-    if {[is_hold_buffer $inst]} {
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+        dict incr counts spare_cells
+    } elseif {[is_hold_buffer $inst]} {
         dict incr counts hold_buffers
         lappend hold_buffers $inst
     } elseif {[string match SDFH* $master]} {
@@ -147,7 +151,7 @@ say "corner fast, mode func, min delay (hold) checks"
 say "derates early $derate(early), late $derate(late) (from the constraints)"
 say "repair margin hold_margin = $hold_margin ps (from $margin_source), taken off the sampled slacks"
 say [format "objects: %d cells (no taps or fill), %d hold buffers, %d scan flops, %d plain flops, %d clock gates,\
-    %d clock tree buffers, %d macros" {*}[dict values $counts]]
+    %d clock tree buffers, %d macros, %d spare cells and their ties" {*}[dict values $counts]]
 
 # Time every endpoint at the fast corner
 with_output_to_variable end_text {
