@@ -1,33 +1,33 @@
 name,figure,value
 felloe_eq,bench_cell_rate,1
 felloe_eq,bench_idle_latency,30
-felloe_eq,cell_area_um2,15947.1
+felloe_eq,cell_area_um2,17783.9
 felloe_eq,core_area_um2,53143.1
 felloe_eq,die_area_um2,55210.8
 felloe_eq,die_aspect,1.6
-felloe_eq,excepted_endpoints,360
+felloe_eq,excepted_endpoints,368
 felloe_eq,exceptions,14
-felloe_eq,hold_slack_ns,0.009703
+felloe_eq,hold_slack_ns,0.007656
 felloe_eq,max_delays_ns,4.7407
 felloe_eq,period_ns,0.7407
-felloe_eq,power_mw,125.37
-felloe_eq,setup_slack_ns,0.015584
-felloe_eq,synth_cells,85135
-felloe_eq,timed_endpoints,83562
-felloe_eq,wire_length_um,954799
-felloe_eq_eco,bench_cell_rate,1
-felloe_eq_eco,bench_idle_latency,30
-felloe_eq_eco,cell_area_um2,15954.5
-felloe_eq_eco,core_area_um2,53143.1
-felloe_eq_eco,die_area_um2,55210.8
-felloe_eq_eco,die_aspect,1.6
-felloe_eq_eco,excepted_endpoints,366
-felloe_eq_eco,exceptions,14
-felloe_eq_eco,hold_slack_ns,0.009684
-felloe_eq_eco,max_delays_ns,4.7407
-felloe_eq_eco,period_ns,0.7407
-felloe_eq_eco,power_mw,125.385
-felloe_eq_eco,setup_slack_ns,0.015614
-felloe_eq_eco,synth_cells,85091
-felloe_eq_eco,timed_endpoints,83601
-felloe_eq_eco,wire_length_um,955505
+felloe_eq,power_mw,127.736
+felloe_eq,setup_slack_ns,0.077066
+felloe_eq,synth_cells,94244
+felloe_eq,timed_endpoints,92570
+felloe_eq,wire_length_um,1.00899e+06
+felloe_eq_1g5,bench_cell_rate,1
+felloe_eq_1g5,bench_idle_latency,30
+felloe_eq_1g5,cell_area_um2,17783.9
+felloe_eq_1g5,core_area_um2,53143.1
+felloe_eq_1g5,die_area_um2,55210.8
+felloe_eq_1g5,die_aspect,1.6
+felloe_eq_1g5,excepted_endpoints,368
+felloe_eq_1g5,exceptions,14
+felloe_eq_1g5,hold_slack_ns,0.007656
+felloe_eq_1g5,max_delays_ns,4.6666
+felloe_eq_1g5,period_ns,0.6666
+felloe_eq_1g5,power_mw,136.314
+felloe_eq_1g5,setup_slack_ns,0.002966
+felloe_eq_1g5,synth_cells,94244
+felloe_eq_1g5,timed_endpoints,92570
+felloe_eq_1g5,wire_length_um,1.00899e+06
