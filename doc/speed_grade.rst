@@ -166,3 +166,14 @@ No stage is added to either stream, so the lane probe's stage names
 (``s1_valid`` to ``s5_valid``, ``u1_valid`` to ``u3_valid``, ``r_valid``,
 the gate enables and the tails) keep their meaning. The first output beat
 still leaves at edge 11 of the latency table.
+
+Sign-off
+--------
+
+Run r20 built this layout from a clean checkout of ``8a264dc`` and signed
+it off at both grades (``runs/r20_release_1_4.rst``): at 666.6 ps the worst
+setup is +3.0 ps at SS and the worst hold +7.7 ps at FF; at 740.7 ps the
+same layout has +77.1 ps of setup. The worst setup end at both grades is a
+pass-through input register, within the port budget of the pass-through
+bus; no lane, update or context path is the worst. The frozen check found
+no change to release 1.3's outline, ports, pins or pass-through order.

@@ -41,3 +41,4 @@ g06,2026-12-23,0e982a1 + context write data change C1 in the working tree,final 
 p10,2026-12-23,0e982a1 + lane change L1 to L4 and U1 (first version) and C1,place,-9.2,-165.3,9.5,not routed,not routed,33774
 p11,2026-12-23,0e982a1 + lane change (magnitude after the shift) and C1,place,-0.9,-0.9,9.5,not routed,not routed,33883
 g07,2026-12-23,7eb0d7d,final (router; route check passed; SLVT 26.9%),1.8,0.0,8.4,0,0,34827
+r20,2026-12-23,8a264dc,whole sign-off of both grades on one layout by one make signoff from a clean checkout (felloe_eq_1g5 and felloe_eq SIGNOFF PASS; final DEF equal to g07's),3.0,0.0,7.7,0,0,34827
