@@ -1,15 +1,17 @@
 Releases
 ========
 
-Release 1.4 of ``felloe_eq`` is a 1.5 GHz speed grade that drops into the
-slot of the 1.35 GHz macro, built from sources that carry release 1.3's
-function (:doc:`speed_grade`). It is in progress and not released. Release
-1.3 (tag ``v1.3``) adds ``CTRL.FREEZE`` and ``STATUS.UPDATES_PENDING`` to the
-routed layout of release 1.2 by a functional ECO, so firmware can stop the
-adaptation without stopping the equalizer. Release 1.2 (tag ``v1.2``) is the
-layout that the ECO starts from. Release 1.1 (tag ``v1.1``) was signed off
-too and stays buildable from its tag; release 1.0 (tag ``v1.0``) was not
-signed off. Their records follow.
+Release 1.4 of ``felloe_eq`` (tag ``v1.4``) is a 1.5 GHz speed grade that
+drops into the slot of the 1.35 GHz macro, built from sources that carry
+release 1.3's function (:doc:`speed_grade`). One layout serves both grades:
+it is closed at 1.5 GHz, and the 1.35 GHz limits sign off the same layout.
+Release 1.3 (tag ``v1.3``) adds ``CTRL.FREEZE`` and
+``STATUS.UPDATES_PENDING`` to the routed layout of release 1.2 by a
+functional ECO, so firmware can stop the adaptation without stopping the
+equalizer. Release 1.2 (tag ``v1.2``) is the layout that the ECO starts
+from. Release 1.1 (tag ``v1.1``) was signed off too and stays buildable from
+its tag; release 1.0 (tag ``v1.0``) was not signed off. Their records
+follow.
 
 Building an earlier release
 ---------------------------
@@ -53,6 +55,102 @@ ones byte for byte:
 Sign-off was not run again on these builds. The start layout of the
 1.5 GHz grade's frozen check (``signoff/release_1_3_start.def``) was written
 from the ``v1.3`` build's ECO DEF with ``scripts/start_def.py``.
+
+Release 1.4
+-----------
+
+What the release rests on
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - RTL freeze
+     - ``7eb0d7d``: release 1.3's function with the pipeline change of
+       :doc:`speed_grade`; ``LANES`` = 12
+   * - Run commit
+     - ``8a264dc`` (the freeze, with the floorplan check's utilization
+       bound for its netlist); the release commit adds the records and
+       documents of this page, the rebased planted fault C4 and the hold
+       report's count of spare cells (neither is an input of a stage), and
+       is tagged ``v1.4``
+   * - Run
+     - r20 (``runs/r20_release_1_4.rst``): ``make signoff
+       SIGNOFF_ARGS=--record`` from a clean checkout of ``8a264dc`` into an
+       empty build folder, which built the layout and signed it off at
+       1.5 GHz, ran the own checks and signed it off at 1.35 GHz; then the
+       release bars of both configurations on that build, with the
+       recorded figures committed
+   * - Layout
+     - final DEF MD5 ``7a148db44f196509d335159cc145b131``; 112,241 placed
+       cells without taps and fill, 16 SRAM macros, 180 spare cells and 18
+       tie cells
+   * - Verdicts
+     - ``make signoff`` ended with status 0: ``SIGNOFF PASS felloe_eq_1g5:
+       30 passed; not applicable: antenna, rebuilt, levels, record`` and
+       ``SIGNOFF PASS felloe_eq: 29 passed; not applicable: frozen,
+       antenna, rebuilt, levels, record``, own checks passed between them;
+       release bars ``SIGNOFF PASS felloe_eq_1g5: 31 passed`` and ``SIGNOFF
+       PASS felloe_eq: 30 passed``, record 18 of 18 each
+   * - Drop-in
+     - ``signoff/felloe_eq_1g5.toml`` keeps ports, pins, pin order and
+       outline against release 1.3's start layout
+       (``signoff/release_1_3_start.def``): 0 changes each;
+       ``scripts/check_pin_order.py`` passes on the DEF and on the views
+   * - Testbench
+     - the locked one, twelve runs carrying seventeen tests, at 666.6 ps
+       (``design_1g5.json``) and at 740.7 ps (``design.json``);
+       ``tb/pending`` holds no miss
+
+What changed from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Nothing at the ports: the same pins, registers, function and the two
+  latencies that the architecture fixes. A part of either grade takes the
+  other's slot.
+* The lane's decision loop, firing and reliability stages, the update
+  firing stage and the context macros' write data (changes L1 to L4, U1
+  and C1 of :doc:`speed_grade`): 9,783 more synthesized cells (11.6%)
+  against release 1.3's function synthesized at the same period.
+* A new layout in release 1.3's outline, with its pins where release 1.3
+  has them, and 18 groups of spare cells (:doc:`floorplan`, Spare cells).
+* Figures at 1.5 GHz: setup +3.0 ps at SS, hold +7.7 ps at FF, power
+  136.31 mW at TT; at 1.35 GHz on the same layout: setup +77.1 ps, hold
+  +7.7 ps, 127.74 mW. Release 1.3:
+  setup +15.6 ps, hold +9.7 ps, 125.38 mW.
+
+What is signed off and what is open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both configurations passed every check that had something to judge, and
+``signoff/pending`` is empty. In run r20 one ``make signoff`` from a clean
+checkout of ``8a264dc`` built the layout from committed files into an empty
+build folder and signed it off at 1.5 GHz and at 1.35 GHz, with the own
+checks between. The release bars ran on the same build, in the same
+checkout at ``5bc6125`` with the recorded figures committed: ``signoff run
+signoff/felloe_eq_1g5.toml --release`` ended ``SIGNOFF PASS felloe_eq_1g5:
+31 passed; not applicable: antenna, rebuilt, levels`` and ``signoff run
+signoff/felloe_eq.toml --release`` ended ``SIGNOFF PASS felloe_eq: 30
+passed; not applicable: frozen, antenna, rebuilt, levels``, record 18 of 18
+each, on the final DEF and GDS of the first runs. The locked testbench passes unchanged at
+both clock periods, so none of its checks is a listed miss, and no stage
+was added that the lane probe cannot see.
+
+Open: CI takes about 32 minutes at this size, over its 30-minute target
+(run r20's record, CI). As in release 1.3: the SRAM macros have typical-only views and no
+layout, so timing through them, power and IR drop are estimates; the rtl
+check rests 356 (1.5 GHz run) and 867 (1.35 GHz run) of 69,609 points on
+random cycles rather than on proof; the DRC deck ran on 114 of the die's
+570 windows; seven mutants survive the sign-off bench, six of which the
+lane probe catches (``tb/README.rst``); no test shows the core copy of
+``FREEZE`` losing its reset. New with this release: the worst setup end at
+1.5 GHz is a pass-through input register, 3.0 ps inside its 370 ps port
+budget, so the pass-through wiring of the top level must keep to the
+budget that the integration notes give; the spare cells' inputs are tied
+low and their outputs open, and no metal-only change has used them yet.
 
 Release 1.3
 -----------
