@@ -87,6 +87,9 @@ module eq_apb #(
   logic        reg_ack_seen;
   logic [31:0] core_rdata;
   logic        core_alive_seen;
+  logic        core_known_seen;
+  logic        core_usable;
+  logic        alive_echo;
   logic        core_ready_seen;
   logic        core_ready_status;
   logic        updates_pending_seen;
@@ -110,6 +113,8 @@ module eq_apb #(
   logic         reg_req_last;
   logic         reg_ack;
   logic         core_alive;
+  logic         core_known;
+  logic         echo_synced;
   serve_state_t serve_state;
   kind_t        serve_kind;
   logic [31:0]  serve_rdata;
@@ -203,7 +208,7 @@ module eq_apb #(
         APB_IDLE: begin
           if (start) begin
             if (hit_core) begin
-              if (core_alive_seen) begin
+              if (core_usable) begin
                 apb_state <= APB_CORE;
               end else begin
                 response_ready  <= 1'b1;
@@ -224,7 +229,7 @@ module eq_apb #(
           end
         end
         APB_CORE: begin
-          if (!core_alive_seen) begin
+          if (!core_usable) begin
             reg_req         <= 1'b0;
             apb_state       <= APB_IDLE;
             response_ready  <= 1'b1;
@@ -271,7 +276,7 @@ module eq_apb #(
   assign apb_slverr = response_slverr & reset_local_n;
 
   // send CTRL to the core
-  assign ctrl_needed = core_alive_seen & !core_ready_seen;
+  assign ctrl_needed = core_usable & !core_ready_seen;
 
   always_ff @(posedge pclk) begin
     if (!presetn_sync) begin
@@ -281,7 +286,7 @@ module eq_apb #(
     end else begin
       case (send_state)
         SEND_IDLE: begin
-          if ((ctrl_pending || ctrl_needed) && core_alive_seen && !ctrl_ack_seen) begin
+          if ((ctrl_pending || ctrl_needed) && core_usable && !ctrl_ack_seen) begin
             ctrl_req     <= 1'b1;
             ctrl_pending <= 1'b0;
             send_state   <= SEND_REQUEST;
@@ -291,7 +296,7 @@ module eq_apb #(
           if (ctrl_ack_seen) begin
             ctrl_req   <= 1'b0;
             send_state <= SEND_RELEASE;
-          end else if (!core_alive_seen) begin
+          end else if (!core_usable) begin
             ctrl_req     <= 1'b0;
             ctrl_pending <= 1'b1;
             send_state   <= SEND_RELEASE;
@@ -340,6 +345,24 @@ module eq_apb #(
     .q   (core_alive_seen)
   );
 
+  eq_sync u_known_sync (
+    .clk (pclk),
+    .d   (core_known),
+    .q   (core_known_seen)
+  );
+
+  // A core reset shorter than a pclk period can fall between two edges, so
+  // the core stays dead until this side returns that it has seen it dead.
+  always_ff @(posedge pclk) begin
+    if (!presetn_sync) begin
+      alive_echo <= 1'b0;
+    end else begin
+      alive_echo <= core_alive_seen;
+    end
+  end
+
+  assign core_usable = core_alive_seen & core_known_seen;
+
   eq_sync u_ready_sync (
     .clk (pclk),
     .d   (core_ctrl_ready),
@@ -365,13 +388,27 @@ module eq_apb #(
     .q   (reg_req_synced)
   );
 
-  // The core calls itself alive only once both requests are low, so a
-  // request raised before its reset ended is dropped and sent again.
+  eq_sync u_echo_sync (
+    .clk (clk),
+    .d   (alive_echo),
+    .q   (echo_synced)
+  );
+
+  // The core calls itself alive only once both requests are low and the APB
+  // side has seen it dead, so a request raised before or during its reset is
+  // dropped and sent again. It is known once the APB side has also seen it
+  // alive, so that a second reset cannot hide behind a stale echo.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_alive <= 1'b0;
-    end else if (!ctrl_req_synced && !reg_req_synced) begin
-      core_alive <= 1'b1;
+      core_known <= 1'b0;
+    end else begin
+      if (!ctrl_req_synced && !reg_req_synced && !echo_synced) begin
+        core_alive <= 1'b1;
+      end
+      if (core_alive && echo_synced) begin
+        core_known <= 1'b1;
+      end
     end
   end
 
@@ -408,7 +445,7 @@ module eq_apb #(
       ctx_req      <= 1'b0;
       case (serve_state)
         SERVE_IDLE: begin
-          if (reg_req_synced && !reg_req_last) begin
+          if (reg_req_synced && !reg_req_last && core_alive) begin
             serve_state <= SERVE_ACT;
           end
         end
@@ -442,7 +479,7 @@ module eq_apb #(
 
   // capture the held request fields
   always_ff @(posedge clk) begin
-    if (serve_state == SERVE_IDLE && reg_req_synced && !reg_req_last) begin
+    if (serve_state == SERVE_IDLE && reg_req_synced && !reg_req_last && core_alive) begin
       serve_kind    <= reg_kind;
       ctx_req_write <= reg_write;
       ctx_req_word  <= reg_word;

@@ -19,6 +19,7 @@ module eq_cd_ingress #(
 
   // first beat seen at the port register, and the claim one cycle later
   output logic                 pend_first,
+  output logic                 pend_drop,
   output logic [7:0]           pend_tag,
   output logic                 claim_req,
   output logic                 claim_drop,
@@ -116,6 +117,7 @@ module eq_cd_ingress #(
   end
 
   assign pend_first = p_first;
+  assign pend_drop = p_drop;
   assign pend_tag = p_tag;
 
   // decide stage

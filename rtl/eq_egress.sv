@@ -18,7 +18,8 @@ module eq_egress #(
   output logic               dec_first,
   output logic               dec_last,
   output logic [7:0]         dec_tag,
-  output logic               beat_sent
+  output logic               beat_sent,
+  output logic               last_sent
 );
 
   localparam int WIDTH = 7 * LANES + 10;
@@ -191,8 +192,10 @@ module eq_egress #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_sent <= 1'b0;
+      last_sent <= 1'b0;
     end else begin
       beat_sent <= pop;
+      last_sent <= pop & head_beat[7*LANES+8];
     end
   end
 

@@ -19,6 +19,7 @@ module eq_slot_ctrl #(
 
   // corrected data claims
   input  logic                 pend_first,
+  input  logic                 pend_drop,
   input  logic [7:0]           pend_tag,
   input  logic                 claim_req,
   input  logic                 claim_drop,
@@ -79,6 +80,7 @@ module eq_slot_ctrl #(
   input  logic                 out_parity,
   output logic [7:0]           out_tag,
   input  logic                 beat_sent,
+  input  logic                 last_sent,
   input  logic                 first_beat_sent,
   input  logic                 dec_ready,
 
@@ -156,15 +158,18 @@ module eq_slot_ctrl #(
   logic [3:0]  free_mask;
   logic [3:0]  wait_mask;
   logic [3:0]  fill_mask;
+  logic [3:0]  ready_mask;
   logic [3:0]  head_mask;
   logic [3:0]  decw_mask;
   logic [3:0]  pend_match;
   logic [3:0]  claim_match;
+  logic [3:0]  drop_match;
 
   logic [2:0]  alloc_seq;
   logic [2:0]  fill_seq;
   logic [2:0]  eq_seq;
   logic [2:0]  decw_seq;
+  logic [2:0]  sent_seq;
 
   // slot masks
   always_comb begin
@@ -172,11 +177,13 @@ module eq_slot_ctrl #(
       free_mask[s] = slot_state[s] == FREE;
       wait_mask[s] = slot_state[s] == WAIT;
       fill_mask[s] = slot_state[s] == FILL && slot_seq[s] == fill_seq;
+      ready_mask[s] = slot_state[s] == READY;
       head_mask[s] = slot_state[s] == READY && slot_seq[s] == eq_seq && ctx_valid[s];
       decw_mask[s] = slot_state[s] == EQUALIZE && slot_seq[s] == decw_seq;
       update_mask[s] = slot_state[s] == UPDATE;
       pend_match[s] = pend_first && wait_mask[s] && slot_tag[s] == pend_tag;
       claim_match[s] = claim_req && wait_mask[s] && slot_tag[s] == claim_tag;
+      drop_match[s] = (pend_match[s] && pend_drop) || (claim_match[s] && claim_drop);
     end
   end
 
@@ -187,9 +194,13 @@ module eq_slot_ctrl #(
   logic [3:0] giveup_mask;
   logic       giveup;
 
+  // A first beat in the window of a cd_drop beat takes the dropped slot, so
+  // that no other waiting section loses its update.
   always_comb begin
     keep_mask = wait_mask & ~pend_match & ~claim_match;
-    if (keep_mask != 4'b0000) begin
+    if (drop_match != 4'b0000) begin
+      giveup_pick = lowest_of(drop_match);
+    end else if (keep_mask != 4'b0000) begin
       giveup_pick = oldest_of(keep_mask, older);
     end else begin
       giveup_pick = oldest_of(wait_mask, older);
@@ -207,12 +218,14 @@ module eq_slot_ctrl #(
   assign alloc_slot = index_of(alloc_mask);
   assign alloc_block = first_block;
 
-  // guarantee for a first beat accepted in the next cycle
+  // Guarantee a slot for a first beat accepted in the next cycle. A waiting
+  // slot counts only while no filled section waits for the equalizer, since
+  // a section admitted in its place could not start any sooner.
   logic [3:0] avail_mask;
 
   always_comb begin
     avail_mask = free_mask;
-    if (!lossless) begin
+    if (!lossless && ready_mask == 4'b0000) begin
       avail_mask = avail_mask | keep_mask;
     end
     if (first_accepted) begin
@@ -509,14 +522,48 @@ module eq_slot_ctrl #(
   logic [3:0] fill_done;
   logic [3:0] eq_start;
   logic [3:0] eq_done;
+  logic [3:0] out_done;
+  logic [3:0] decided;
+  logic [3:0] sent;
+  logic [3:0] wait_start;
   logic [3:0] up_done;
 
+  // A slot waits for its corrected data once the last decision is written
+  // and the section's last beat has left the port, the later of the two.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       fill_done[s] = fw_valid && fw_last && fw_slot == 2'(s);
       eq_start[s] = first_read && rd_slot == 2'(s);
       eq_done[s] = decw_end && decw_slot == 2'(s);
+      out_done[s] = last_sent && slot_state[s] == EQUALIZE && slot_seq[s] == sent_seq;
+      wait_start[s] = slot_state[s] == EQUALIZE && (decided[s] || eq_done[s]) && (sent[s] || out_done[s]);
       up_done[s] = wb_done && wb_slot == 2'(s);
+    end
+  end
+
+  // section ends at the decision macros and at the port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decided <= 4'b0000;
+      sent <= 4'b0000;
+      sent_seq <= 3'd0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (eq_start[s]) begin
+          decided[s] <= 1'b0;
+          sent[s] <= 1'b0;
+        end else begin
+          if (eq_done[s]) begin
+            decided[s] <= 1'b1;
+          end
+          if (out_done[s]) begin
+            sent[s] <= 1'b1;
+          end
+        end
+      end
+      if (last_sent) begin
+        sent_seq <= sent_seq + 3'd1;
+      end
     end
   end
 
@@ -537,7 +584,7 @@ module eq_slot_ctrl #(
           slot_state[s] <= READY;
         end else if (eq_start[s]) begin
           slot_state[s] <= EQUALIZE;
-        end else if (eq_done[s]) begin
+        end else if (wait_start[s]) begin
           slot_state[s] <= WAIT;
         end else if (grant_mask[s]) begin
           slot_state[s] <= claim_drop ? FREE : UPDATE;
@@ -547,7 +594,7 @@ module eq_slot_ctrl #(
       end
 
       for (int s = 0; s < 4; s++) begin
-        if (eq_done[s]) begin
+        if (wait_start[s]) begin
           for (int j = 0; j < 4; j++) begin
             older[4*s+j] <= 1'b0;
             if (j != s) begin
@@ -656,6 +703,9 @@ module eq_slot_ctrl #(
 
   a_fill_has_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     fill_valid |-> fill_ready);
+
+  a_last_beat_has_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    last_sent |-> out_done != 4'b0000);
 
   a_decision_has_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     dw_valid |-> decw_mask != 4'b0000);

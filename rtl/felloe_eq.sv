@@ -193,6 +193,7 @@ module felloe_eq #(
 
   // corrected data
   logic               pend_first;
+  logic               pend_drop;
   logic [7:0]         pend_tag;
   logic               claim_req;
   logic               claim_drop;
@@ -224,6 +225,7 @@ module felloe_eq #(
     .cd_drop        (cd_drop),
     .cd_tag         (cd_tag),
     .pend_first     (pend_first),
+    .pend_drop      (pend_drop),
     .pend_tag       (pend_tag),
     .claim_req      (claim_req),
     .claim_drop     (claim_drop),
@@ -276,6 +278,7 @@ module felloe_eq #(
   logic [LANES-1:0]     lane_out_parity;
   logic [7:0]           out_tag;
   logic                 beat_sent;
+  logic                 last_sent;
   logic [3:0]           raw_ce;
   logic [3:0]           raw_we;
   logic [31:0]          raw_addr;
@@ -302,6 +305,7 @@ module felloe_eq #(
     .alloc_block     (alloc_block),
     .dropped_count   (dropped_count),
     .pend_first      (pend_first),
+    .pend_drop       (pend_drop),
     .pend_tag        (pend_tag),
     .claim_req       (claim_req),
     .claim_drop      (claim_drop),
@@ -348,6 +352,7 @@ module felloe_eq #(
     .out_parity      (lane_out_parity[LANES-1]),
     .out_tag         (out_tag),
     .beat_sent       (beat_sent),
+    .last_sent       (last_sent),
     .first_beat_sent (dec_valid && dec_ready && dec_first),
     .dec_ready       (dec_ready),
     .raw_ce          (raw_ce),
@@ -563,7 +568,8 @@ module felloe_eq #(
     .dec_first   (dec_first),
     .dec_last    (dec_last),
     .dec_tag     (dec_tag),
-    .beat_sent   (beat_sent)
+    .beat_sent   (beat_sent),
+    .last_sent   (last_sent)
   );
 
   // raw code macros, one per slot

@@ -94,14 +94,14 @@ reason = "test_mode bypasses the reset synchronizers so that scan drives every r
 # Core flags into the APB domain
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.ctrl_ack", "u_apb.reg_ack", "u_apb.core_alive", "u_apb.core_ctrl_ready", "u_ctx.updates_pending"]
+from = ["u_apb.ctrl_ack", "u_apb.reg_ack", "u_apb.core_alive", "u_apb.core_known", "u_apb.core_ctrl_ready", "u_ctx.updates_pending"]
 reason = "single-bit handshake and status flags from clk, each through a two-flop synchronizer on pclk"
 
 # APB requests into the core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.ctrl_req", "u_apb.reg_req"]
-reason = "single-bit request toggles from pclk, each through a two-flop synchronizer on clk"
+from = ["u_apb.ctrl_req", "u_apb.reg_req", "u_apb.alive_echo"]
+reason = "single-bit requests and the echo of the core's alive flag from pclk, each through a two-flop synchronizer on clk"
 
 # Control word into the core
 [[crossing]]
