@@ -240,11 +240,11 @@ signoff-quick: $(BUILD)/final.gds
 
 # Continuous integration
 # Each step is NAME=COMMAND; other makefiles' steps can be added to CI_STEPS. The checks of the sources run in
-# one lane beside the flow's lane.
-CI_STEPS += "place=$(MAKE) place" "check=$(MAKE) check" "early=$(MAKE) early" "cts=$(MAKE) cts" \
+# one lane beside the flow's lane, and the checks of the placed design in a third lane once it is placed.
+CI_STEPS += "place=$(MAKE) place" "check=$(MAKE) check" "cts=$(MAKE) cts" \
 	"route=$(MAKE) route" "route-check=$(MAKE) route-check" "equiv-final=$(MAKE) equiv-final"
 ci:
-	bash scripts/ci_steps.sh $(CI_PRE) -- $(CI_STEPS) $(CI_POST)
+	bash scripts/ci_steps.sh $(CI_PRE) -- $(CI_STEPS) $(CI_POST) -- $(CI_PLACED)
 
 clean:
 	rm -rf $(BUILD)

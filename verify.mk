@@ -1,6 +1,6 @@
 # Verification and own checks, included by the Makefile
 
-.PHONY: model-test vectors-check feed-check grades docs stage-hashes bench mutants probe bench-4state xcheck scan-shift passthru-report pin-order layout-check selftest own-checks
+.PHONY: model-test vectors-check feed-check grades docs stage-hashes bench mutants probe bench-4state xcheck scan-shift passthru-report pin-order layout-check selftest early-placed selftest-placed own-checks
 
 # Model spot checks
 model-test:
@@ -76,12 +76,22 @@ stage-hashes:
 selftest: $(BUILD)/place.odb
 	bash scripts/selftest.sh
 
+# The same two on the placed design as it stands, for the CI lane that runs beside the flow
+early-placed:
+	test -f $(BUILD)/place.def
+	signoff run signoff/$(GRADE).toml --early $(BUILD)/place.def
+selftest-placed:
+	bash scripts/selftest.sh
+
 # Steps that CI runs before and after the flow's own
 CI_PRE := "model-test=$(MAKE) model-test" "vectors-check=$(MAKE) vectors-check" \
 	"feed-check=$(MAKE) feed-check" "grades=$(MAKE) grades" "docs=$(MAKE) docs" "stage-hashes=$(MAKE) stage-hashes" "bench=$(MAKE) bench" \
 	"mutants=$(MAKE) mutants" "probe=$(MAKE) probe" "bench-4state=$(MAKE) bench-4state" "xcheck=$(MAKE) xcheck"
-CI_POST := "equiv=$(MAKE) equiv" "pin-order=$(MAKE) pin-order" "layout-check=$(MAKE) layout-check" "scan-shift=$(MAKE) scan-shift" \
-	"selftest=$(MAKE) selftest"
+CI_POST := "equiv=$(MAKE) equiv" "pin-order=$(MAKE) pin-order" "layout-check=$(MAKE) layout-check" "scan-shift=$(MAKE) scan-shift"
+
+# Checks of the placed design beside the rest of the flow. They call no stage target, so that two makes never
+# rebuild a stage at once.
+CI_PLACED := "placed=@after place" "early=$(MAKE) early-placed" "selftest=$(MAKE) selftest-placed"
 
 # The project's own checks beside the sign-off run
 own-checks: xcheck probe pin-order layout-check scan-shift

@@ -10,16 +10,39 @@ work=build/ci
 rm -rf "$work"
 mkdir -p "$work"
 
+# Wait until another lane has run the named step, and take its status
+# A lane can start with NAME=@after STEP, so that its steps run on what that step built.
+wait_for_step() {
+    local step="$1" line
+    while true; do
+        line=$(cat "$work"/lane*.results 2>/dev/null | grep -m1 "^${step} ")
+        if [ -n "$line" ]; then
+            echo "${step} ended with exit $(echo "$line" | cut -d' ' -f2)"
+            return "$(echo "$line" | cut -d' ' -f2)"
+        fi
+        if [ $(( $(date +%s) - start )) -gt 7200 ]; then
+            echo "${step} did not end within two hours"
+            return 1
+        fi
+        sleep 5
+    done
+}
+
 # Run one lane's steps in order, a result line each
 run_lane() {
     local lane="$1"
     shift
-    local entry name start status
+    local entry name start status command
     for entry in "$@"; do
         name="${entry%%=*}"
-        echo "=== step ${name}: ${entry#*=}"
+        command="${entry#*=}"
+        echo "=== step ${name}: ${command}"
         start=$(date +%s)
-        bash -c "${entry#*=}"
+        if [ "${command#@after }" != "$command" ]; then
+            wait_for_step "${command#@after }"
+        else
+            bash -c "$command"
+        fi
         status=$?
         echo "=== step ${name}: exit ${status} in $(( $(date +%s) - start )) s"
         echo "${name} ${status} $(( $(date +%s) - start ))" >> "$work/lane${lane}.results"
