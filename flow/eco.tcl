@@ -37,6 +37,9 @@ if {$violations > 0} {
     set routed_hold_margin $eco_hold_margin
     set routed_setup_margin $eco_setup_margin
     set routed_repair_args {}
+
+    # The misses left after routing are a few ps on a few ends, so every gain is kept.
+    set routed_repair_close 1
     set routed_repair_drc $reports/eco_drc.rpt
     source $::env(ROUTED_REPAIR_HOOK)
     filler_placement $fill_cells
