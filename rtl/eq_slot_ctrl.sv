@@ -103,6 +103,7 @@ module eq_slot_ctrl #(
   localparam int CODE_BITS = 5 * LANES;
   localparam int DEC_BITS = 3 * HALF;
   localparam int CREDITS = 16;
+  localparam logic [7:0] WAIT_GUARD = 8'd216;
 
   localparam logic [2:0] FREE = 3'd0;
   localparam logic [2:0] FILL = 3'd1;
@@ -164,6 +165,8 @@ module eq_slot_ctrl #(
   logic [3:0]  pend_match;
   logic [3:0]  claim_match;
   logic [3:0]  drop_match;
+  logic [7:0]  wait_age [4];
+  logic [3:0]  aged_mask;
 
   logic [2:0]  alloc_seq;
   logic [2:0]  fill_seq;
@@ -184,6 +187,7 @@ module eq_slot_ctrl #(
       pend_match[s] = pend_first && wait_mask[s] && slot_tag[s] == pend_tag;
       claim_match[s] = claim_req && wait_mask[s] && slot_tag[s] == claim_tag;
       drop_match[s] = (pend_match[s] && pend_drop) || (claim_match[s] && claim_drop);
+      aged_mask[s] = wait_mask[s] && wait_age[s] == WAIT_GUARD;
     end
   end
 
@@ -194,10 +198,12 @@ module eq_slot_ctrl #(
   logic [3:0] giveup_mask;
   logic       giveup;
 
-  // A first beat in the window of a cd_drop beat takes the dropped slot, so
-  // that no other waiting section loses its update.
+  // Only a slot that has waited WAIT_GUARD cycles can be given up, so a
+  // decoder within the turnaround bound never loses an update. A first beat
+  // in the window of a cd_drop beat takes the dropped slot, so that no other
+  // waiting section loses its update.
   always_comb begin
-    keep_mask = wait_mask & ~pend_match & ~claim_match;
+    keep_mask = aged_mask & ~pend_match & ~claim_match;
     if (drop_match != 4'b0000) begin
       giveup_pick = lowest_of(drop_match);
     end else if (keep_mask != 4'b0000) begin
@@ -541,6 +547,23 @@ module eq_slot_ctrl #(
     end
   end
 
+  // cycles in the wait state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 4; s++) begin
+        wait_age[s] <= 8'd0;
+      end
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (wait_start[s]) begin
+          wait_age[s] <= 8'd0;
+        end else if (wait_mask[s] && wait_age[s] != WAIT_GUARD) begin
+          wait_age[s] <= wait_age[s] + 8'd1;
+        end
+      end
+    end
+  end
+
   // section ends at the decision macros and at the port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -677,6 +700,9 @@ module eq_slot_ctrl #(
 
   a_claimed_never_given_up: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     giveup |-> slot_state[alloc_slot] == WAIT);
+
+  a_given_up_after_guard: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    giveup |-> (aged_mask[alloc_slot] || drop_match[alloc_slot]));
 
   // Count only cycles in which the port could have taken the first beat, and
   // only sections read with no backlog ahead (13 beats in flight at most).
