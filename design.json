@@ -57,13 +57,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=backpressure",
+      "+test=backpressure,backpressure_updates,backpressure_random",
       "+test=slow_default,slow_lossless",
       "+test=reset_core +seed=3",
-      "+test=reset_apb",
+      "+test=reset_apb,reset_short",
       "+test=apb_race",
       "+test=boundaries,extremes",
-      "+test=tags",
+      "+test=tags,drop_race",
       "+test=versions,freeze_drain",
       "+test=ctrl_reset",
       "+test=freeze_hold,freeze_toggle",

@@ -305,7 +305,8 @@ class Core:
         self.partial_words = {}
 
     # section flow
-    def allocate(self, section, block, codes):
+    def allocate(self, section, block, codes, contested=None):
+        """contested: (tag, drop) of a cd_first beat accepted in the same cycle as the first beat or one before"""
         if block not in self.contexts:
             raise ScenarioError(f'section {section} uses block {block} before its context was written')
         snapshot = [(s.state, s.tag, s.section, s.claim[0] if s.claim else None) for s in self.slots]
@@ -319,6 +320,16 @@ class Core:
             if not waiting:
                 raise ScenarioError(f'section {section}: no slot can be taken')
             slot = min(waiting, key=lambda s: s.age)
+
+            # a dropping slot goes first, a claimed one last
+            if contested is not None:
+                tag, drop = contested
+                matched = [s for s in waiting if s.tag == tag]
+                others = [s for s in waiting if s.tag != tag]
+                if matched and drop:
+                    slot = matched[0]
+                elif others:
+                    slot = min(others, key=lambda s: s.age)
             given_up = slot.section
             self.dropped = min(self.dropped + 1, MASK16)
             freed_by = None

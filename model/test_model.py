@@ -139,6 +139,75 @@ def test_default_mode_gives_up_the_oldest_waiting_slot():
     assert core.cd_first(1, 1, False, codes)[0] == 'claim'
 
 
+def test_first_beat_in_the_window_of_a_cd_first_beat():
+    codes = [[0] * CELLS for _ in range(LANES)]
+    for drop, given_up in ((True, 1), (False, 0)):
+        core = Core()
+        core.contexts[1] = flat_context()
+        for section in range(4):
+            core.allocate(section, 1, codes)
+        core.equalized(0)
+        core.equalized(1)
+
+        # a drop gives up its own slot, a claim keeps it and the other waiting slot goes
+        record = core.allocate(4, 1, codes, contested=(1, drop))
+        assert record['given_up'] == given_up and core.dropped == 1
+        outcome = core.cd_first(0, 1, drop, None if drop else codes)[0]
+        assert outcome == ('stale' if drop else 'claim')
+        assert core.stale == (1 if drop else 0)
+
+
+def test_generator_refuses_a_give_up_behind_a_held_output():
+    from gen_cases import HOLD_BEAT, Scenario, Section, blocks_for, channel_context, gate, make_channel
+    from felloe_model import ScenarioError
+    for hold in (8, HOLD_BEAT):
+        sc = Scenario('held', 1)
+        block = blocks_for(sc.rng, 1)[0]
+        channel = make_channel(sc.rng)
+        ready = sc.setup({block: channel_context(sc.rng, channel)})
+        s = [sc.section(block, Section(sc.rng, channel), [gate('APB', ready)] if i == 0 else []) for i in range(4)]
+        sc.equalized(s[0])
+        sc.equalized(s[1])
+
+        # the fourth section waits for the equalizer until dec_ready rises again, after the first beat
+        sc.window(gate('DECN', s[2], hold), gate('BPF', 4, 300))
+        taker = sc.section(block, Section(sc.rng, channel), [gate('DECL', s[1], 0)])
+        for i in (0, 1):
+            sc.answer(s[i], gates=[gate('BPF', taker, 0)])
+        try:
+            sc.check_order()
+            accepted = True
+        except ScenarioError:
+            accepted = False
+        assert accepted == (hold == HOLD_BEAT)
+
+
+def test_generator_refuses_a_slot_left_open_to_a_waiting_first_beat():
+    from gen_cases import Scenario, Section, blocks_for, channel_context, gate, make_channel
+    from felloe_model import ScenarioError
+    for late in (False, True):
+        sc = Scenario('open', 1)
+        blocks = blocks_for(sc.rng, 4)
+        channel = make_channel(sc.rng)
+        ready = sc.setup({block: channel_context(sc.rng, channel) for block in blocks})
+        s = [sc.section(blocks[i], Section(sc.rng, channel), [gate('APB', ready)] if i == 0 else []) for i in range(4)]
+        sc.equalized(s[0])
+
+        # a claim after the next section has started leaves the slot open with nothing filled behind it
+        gates = [gate('DECL', s[0], 0)] + ([gate('DECF', s[2], 0), gate('BPL', s[3], 0)] if late else [])
+        cd = sc.corrected(s[0], gates=gates[-2:])
+        sc.cd_first(cd)
+        sc.cd_last(cd)
+        sc.section(blocks[0], Section(sc.rng, channel))
+        try:
+            sc.check_order()
+            accepted = True
+        except ScenarioError:
+            accepted = False
+        assert accepted != late
+        assert late or sc.orders
+
+
 def test_ctrl_keeps_two_bits_and_presetn_clears_them():
     core = Core()
     assert core.apb_write(CTRL, 0xFFFFFFFF) == 0

@@ -12,14 +12,16 @@ module felloe_eq_tb;
   localparam int MAX_CD = 32;
   localparam int MAX_OUT = 32;
   localparam int MAX_APB = 320;
-  localparam int MAX_RST = 4;
+  localparam int MAX_RST = 8;
   localparam int MAX_WIN = 8;
+  localparam int MAX_ORD = 64;
   localparam int ITEM_BP = 8;
   localparam int ITEM_CD = 11;
   localparam int ITEM_OUT = 4;
   localparam int ITEM_APB = 16;
   localparam int ITEM_RST = 8;
   localparam int ITEM_WIN = 4;
+  localparam int ITEM_ORD = 4;
   localparam int MAX_REPORTS = 20;
 
   // gate kinds
@@ -37,6 +39,10 @@ module felloe_eq_tb;
   localparam int G_APBUP = 11;
   localparam int G_LEN = 12;
   localparam int G_DECN = 13;
+  localparam int G_DECR = 14;
+
+  // The equalizer can start a section once the previous output has sent beat READ_BEAT.
+  localparam int READ_BEAT = CELLS - 16;
 
   // ports
   logic         clk = 1'b0;
@@ -92,9 +98,10 @@ module felloe_eq_tb;
   logic [31:0]  apbi [0:MAX_APB*ITEM_APB-1];
   logic [31:0]  rsti [0:MAX_RST*ITEM_RST-1];
   logic [31:0]  wini [0:MAX_WIN*ITEM_WIN-1];
+  logic [31:0]  ordi [0:MAX_ORD*ITEM_ORD-1];
 
-  int n_bp, n_cd, n_apb, n_out, n_rst, n_win;
-  int dec_pct, bp_bubble, cd_bubble, latency_limit;
+  int n_bp, n_cd, n_apb, n_out, n_rst, n_win, n_ord;
+  int dec_pct, dec_every, bp_bubble, cd_bubble, latency_limit;
   longint watchdog;
   bit workload_figures;
   string test = "workload";
@@ -108,6 +115,7 @@ module felloe_eq_tb;
   longint t_bpl  [0:MAX_BP-1];
   longint t_decf [0:MAX_OUT-1];
   longint t_decl [0:MAX_OUT-1];
+  longint t_decr [0:MAX_OUT-1];
   longint t_cdf  [0:MAX_CD-1];
   longint t_cdl  [0:MAX_CD-1];
   longint t_apbs [0:MAX_APB-1];
@@ -194,6 +202,7 @@ module felloe_eq_tb;
       G_BPL:  return index < MAX_BP  ? t_bpl[index]  : -1;
       G_DECF: return index < MAX_OUT ? t_decf[index] : -1;
       G_DECL: return index < MAX_OUT ? t_decl[index] : -1;
+      G_DECR: return index < MAX_OUT ? t_decr[index] : -1;
       G_CDF:  return index < MAX_CD  ? t_cdf[index]  : -1;
       G_CDL:  return index < MAX_CD  ? t_cdl[index]  : -1;
       G_APBS: return index < MAX_APB ? t_apbs[index] : -1;
@@ -201,6 +210,25 @@ module felloe_eq_tb;
       G_RSTA: return index < MAX_RST ? t_rsta[index] : -1;
       G_RSTR: return index < MAX_RST ? t_rstr[index] : -1;
       default: return -1;
+    endcase
+  endfunction
+
+  function automatic string event_name(logic [31:0] word);
+    int index;
+    index = int'(word[23:0]);
+    case (int'(word[31:24]))
+      G_BPF:  return $sformatf("first beat of section %0d", index);
+      G_BPL:  return $sformatf("last beat of section %0d", index);
+      G_DECF: return $sformatf("first beat of output %0d", index);
+      G_DECL: return $sformatf("last beat of output %0d", index);
+      G_DECR: return $sformatf("beat %0d of output %0d", READ_BEAT, index);
+      G_CDF:  return $sformatf("first beat of corrected %0d", index);
+      G_CDL:  return $sformatf("last beat of corrected %0d", index);
+      G_APBS: return $sformatf("start of APB op %0d", index);
+      G_APB:  return $sformatf("end of APB op %0d", index);
+      G_RSTA: return $sformatf("assertion of reset %0d", index);
+      G_RSTR: return $sformatf("release of reset %0d", index);
+      default: return $sformatf("event %08h", word);
     endcase
   endfunction
 
@@ -242,6 +270,7 @@ module felloe_eq_tb;
       "apb": $readmemh(path, apbi);
       "rst": $readmemh(path, rsti);
       "win": $readmemh(path, wini);
+      "ord": $readmemh(path, ordi);
       default: found = 1'b0;
     endcase
   endtask
@@ -418,6 +447,7 @@ module felloe_eq_tb;
     for (int i = 0; i < MAX_OUT; i++) begin
       t_decf[i] = -1;
       t_decl[i] = -1;
+      t_decr[i] = -1;
     end
     for (int i = 0; i < MAX_CD; i++) begin
       t_cdf[i] = -1;
@@ -487,9 +517,9 @@ module felloe_eq_tb;
   // start-up
   initial begin
     bit found;
-    string kinds [10];
+    string kinds [11];
     string list;
-    kinds = '{"hdr", "bpi", "bpd", "cdi", "cdd", "out", "dec", "apb", "rst", "win"};
+    kinds = '{"hdr", "bpi", "bpd", "cdi", "cdd", "out", "dec", "apb", "rst", "win", "ord"};
     list = test;
     void'($value$plusargs("test=%s", list));
     void'($value$plusargs("seed=%d", seed));
@@ -535,7 +565,10 @@ module felloe_eq_tb;
       watchdog = longint'(hdr[9]);
       workload_figures = hdr[10][0];
       latency_limit = int'(hdr[11]);
-      if (n_bp > MAX_BP || n_cd > MAX_CD || n_apb > MAX_APB || n_out > MAX_OUT || n_rst > MAX_RST || n_win > MAX_WIN)
+      dec_every = int'(hdr[12]);
+      n_ord = int'(hdr[13]);
+      if (n_bp > MAX_BP || n_cd > MAX_CD || n_apb > MAX_APB || n_out > MAX_OUT || n_rst > MAX_RST || n_win > MAX_WIN ||
+          n_ord > MAX_ORD)
         abort_run("vector tables exceed the bench limits");
       $display("run %s: %0d sections, %0d outputs, %0d corrected, %0d APB, %0d resets, period %0.4f ns",
                test, n_bp, n_out, n_cd, n_apb, n_rst, period_ns);
@@ -872,7 +905,11 @@ module felloe_eq_tb;
     int section;
     int latency;
     int shown;
-    ready = !win_active && ($urandom_range(99) < dec_pct);
+    // drive dec_ready at random, or high in one cycle of every dec_every
+    if (dec_every != 0)
+      ready = !win_active && (now % dec_every == 0);
+    else
+      ready = !win_active && ($urandom_range(99) < dec_pct);
     dec_ready = ready;
     if (!ready)
       ready_low_at = now;
@@ -929,6 +966,8 @@ module felloe_eq_tb;
         end
       end
     end
+    if (out_beat == READ_BEAT)
+      t_decr[out_idx] = now;
     beats_seen++;
     last_beat_at = now;
     if (out_beat == CELLS - 1) begin
@@ -959,6 +998,48 @@ module felloe_eq_tb;
     pt_tag_q[0] = pt_in_tag;
   endtask
 
+  // A group of orders holds if every order of one of its alternatives holds.
+  task automatic check_orders();
+    bit broken [0:MAX_ORD-1][0:3];
+    bit listed [0:MAX_ORD-1][0:3];
+    bit met [0:MAX_ORD-1];
+    longint first [0:MAX_ORD-1];
+    longint second [0:MAX_ORD-1];
+    bit held;
+    int group;
+    int alternative;
+    for (int g = 0; g < MAX_ORD; g++) begin
+      for (int a = 0; a < 4; a++) begin
+        broken[g][a] = 1'b0;
+        listed[g][a] = 1'b0;
+      end
+    end
+
+    // mark the alternatives with an order that failed
+    for (int k = 0; k < n_ord; k++) begin
+      first[k] = event_time(int'(ordi[k * ITEM_ORD][31:24]), int'(ordi[k * ITEM_ORD][23:0]));
+      second[k] = event_time(int'(ordi[k * ITEM_ORD + 1][31:24]), int'(ordi[k * ITEM_ORD + 1][23:0]));
+      met[k] = first[k] >= 0 && second[k] >= 0 && second[k] - first[k] >= longint'($signed(ordi[k * ITEM_ORD + 2]));
+      group = int'(ordi[k * ITEM_ORD + 3][31:8]);
+      alternative = int'(ordi[k * ITEM_ORD + 3][1:0]);
+      listed[group][alternative] = 1'b1;
+      if (!met[k])
+        broken[group][alternative] = 1'b1;
+    end
+
+    // report the failed orders of each group that no alternative satisfies
+    for (int k = 0; k < n_ord; k++) begin
+      group = int'(ordi[k * ITEM_ORD + 3][31:8]);
+      held = 1'b0;
+      for (int a = 0; a < 4; a++)
+        held |= listed[group][a] && !broken[group][a];
+      if (!held && !met[k])
+        fail($sformatf("scenario order group %0d does not hold: %s at cycle %0d, %s at cycle %0d, %0d cycles apart needed",
+                       group, event_name(ordi[k * ITEM_ORD]), first[k], event_name(ordi[k * ITEM_ORD + 1]), second[k],
+                       $signed(ordi[k * ITEM_ORD + 2])));
+    end
+  endtask
+
   // end of the run
   task automatic check_done(longint now);
     real rate;
@@ -986,6 +1067,9 @@ module felloe_eq_tb;
                          i, t_bpf[i] - t_cdf[partner], partner, offset));
       end
     end
+
+    // check the orders that the scenario needs and no gate fixes
+    check_orders();
 
     // figures
     if (latency_count > 0)
