@@ -25,6 +25,14 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 
+# Take the SLVT flavor for the egress head register's clock gate
+# Its enable comes from the dec_ready port within that port's budget, and the gate sits near the root,
+# about 160 ps ahead of the registers' mean arrival. The SLVT gate needs 24 ps less setup at SS, which the
+# routed repair cannot find, since clock gates are kept off its list.
+set head_gate [$block findInst u_egress.u_head_gate.u_cell]
+$head_gate swapMaster [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+puts "cts: [$head_gate getName] is [[$head_gate getMaster] getName]"
+
 # Build the trees
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
     -max_sink_slew $clock_sink_slew -no_inverters
