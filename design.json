@@ -57,7 +57,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=backpressure,backpressure_updates,backpressure_random",
+      "+test=backpressure,backpressure_updates,backpressure_random,backpressure_guard,backpressure_slow",
       "+test=slow_default,slow_lossless",
       "+test=reset_core +seed=3",
       "+test=reset_apb,reset_short",

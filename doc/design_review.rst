@@ -44,8 +44,9 @@ assertion is one of the RTL assertions in ``eq_slot_ctrl``.
      - serious
      - No hardware fix, because the memories are fixed. The specification
        states the bound. By default the oldest waiting slot gives up its
-       update and ``DROPPED`` counts it. ``CTRL.LOSSLESS`` makes the input
-       wait instead.
+       update and ``DROPPED`` counts it, while no filled section waits for
+       the equalizer (row P2). ``CTRL.LOSSLESS`` makes the input wait
+       instead.
      - **slow_lossless**, **versions**, **ctrl_reset** (the lossless mode),
        ``slow_default`` (give-ups counted)
    * - R3
@@ -336,3 +337,64 @@ update table's two-step change; and the probe.
      - synthesized cell count and placed utilization of the RTL change
        (``runs/``), setup timing at sign-off
 
+Release 1.5: repairs at the ports
+---------------------------------
+
+Release 1.4 showed three faults at the ports, each with a short input that
+breaks a rule of the interface. The repairs went into one RTL change and one
+layout. Each row has a testbench run that fails on the release 1.4 RTL and
+passes on the repaired one, and a planted fault in ``tests/faults/`` that
+takes the repair back out, with which the run in bold fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A core reset of four ``clk`` cycles falls between two ``pclk`` edges
+       while a ``CTX_DATA`` or ``DROPPED`` access waits for the core. The
+       APB side sees the core's alive flag only as a synchronized level and
+       misses the pulse, so the reset core serves the request: the access
+       ends without ``apb_slverr``, a write is applied, and ``CTRL`` is not
+       sent again.
+     - serious
+     - After its reset the core stays dead until the APB side returns that
+       it has seen it dead, and is known again only once the APB side has
+       also seen it alive. A request that reaches the core while it is dead
+       is not served. A reset that begins in the last cycles of an access
+       can still be missed, and the interface states that window.
+     - **reset_short** (planted fault ``p1_reset_echo``), ``reset_core``,
+       ``ctrl_reset``
+   * - P2
+     - In the default mode, with the output slower than the input, each first
+       beat gives up the section that has just been equalized while the
+       other slots hold filled sections that the equalizer has not started,
+       so a prompt decoder loses most updates. A slot also entered the wait
+       state while its last beats were still in the egress FIFO.
+     - serious
+     - A slot enters the wait state once its section's last beat has left
+       the port, and can be given up only once it has waited 216 cycles, so a
+       decoder within the turnaround bound never loses an update. A waiting
+       slot also counts for ``bp_ready`` only while no slot holds a filled
+       section that the equalizer has not started, so that a slower
+       decoder's update is not given up for a section that could not start
+       any sooner.
+     - **backpressure_guard** (planted fault ``p2_no_guard``),
+       **backpressure_slow** (planted fault ``p2_wait_with_ready``),
+       ``backpressure_updates``, ``backpressure_random``, ``slow_default``
+       (give-ups at the full input rate), assertion that a give-up takes a
+       slot past the guard or a dropped one
+   * - P3
+     - A ``cd_drop`` beat for one waiting section races a first bit-plane
+       beat. The drop kept its slot out of the give-up choice, so the first
+       beat gave up the other waiting section, whose update was then
+       discarded as stale, while the dropped slot went free.
+     - moderate
+     - A first beat in the window of a ``cd_drop`` beat takes the dropped
+       section's slot. The drop counts as a contested ``cd_first`` beat.
+     - **drop_race** (planted fault ``p3_drop_slot``)

@@ -1511,18 +1511,30 @@ def run_freeze_drain(sc):
     sc.watchdog = 60000
 
 
-def run_backpressure_updates(sc, randomized=False):
+def run_backpressure_updates(sc, kind='every3'):
     rng = sc.rng
     blocks = blocks_for(rng, 2)
     channels = {b: make_channel(rng) for b in blocks}
     contexts = {b: channel_context(rng, channels[b]) for b in blocks}
     ready = sc.setup(contexts)
-    if randomized:
+    if kind == 'random':
         sc.dec_ready_pct = 50
         count = 16
+        delays = (5, 20)
+    elif kind == 'guard':
+        # the output nearly keeps up, so the equalizer often has no filled section waiting
+        sc.dec_ready_pct = 90
+        count = 32
+        delays = (5, 24)
+    elif kind == 'slow':
+        # the decoder answers past the guard, while filled sections still wait for the equalizer
+        sc.dec_ready_every = 3
+        count = 12
+        delays = (300, 300)
     else:
         sc.dec_ready_every = 3
         count = 12
+        delays = (0, 0)
 
     def block(i):
         return blocks[i % 2]
@@ -1535,7 +1547,7 @@ def run_backpressure_updates(sc, randomized=False):
         sc.equalized(s[i])
 
         # the decoder answers after the last output beat, once the block's next section is in
-        gates = [gate('DECL', s[i], rng.randint(5, 20) if randomized else 0)]
+        gates = [gate('DECL', s[i], rng.randint(*delays))]
         later = [k for k in s if k > i and sc.bp[k]['block'] == block(i)]
         if later:
             gates.append(gate('BPF', later[-1], 0))
@@ -1689,7 +1701,9 @@ RUNS = {
     'freeze_drain': run_freeze_drain,
     'reset_short': run_reset_short,
     'backpressure_updates': run_backpressure_updates,
-    'backpressure_random': lambda sc: run_backpressure_updates(sc, randomized=True),
+    'backpressure_random': lambda sc: run_backpressure_updates(sc, 'random'),
+    'backpressure_guard': lambda sc: run_backpressure_updates(sc, 'guard'),
+    'backpressure_slow': lambda sc: run_backpressure_updates(sc, 'slow'),
     'drop_race': run_drop_race,
 }
 

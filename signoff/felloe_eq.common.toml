@@ -169,6 +169,23 @@ fails = "bench"
 patch = "tests/faults/c4_ctrl_resend.patch"
 fails = "bench"
 
+# Planted faults in the repairs at the ports
+[[fault]]
+patch = "tests/faults/p1_reset_echo.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/p2_wait_with_ready.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/p2_no_guard.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/p3_drop_slot.patch"
+fails = "bench"
+
 # Planted faults in the FREEZE logic
 [[fault]]
 patch = "tests/faults/freeze_ignored.patch"
