@@ -2,7 +2,8 @@ Integration notes
 =================
 
 ``felloe_eq`` is delivered as one flat ASAP7 hard macro that contains 16
-single-port SRAM macros and runs its core at 1.35 GHz. The outline is a
+single-port SRAM macros. One layout is signed off at two core clock grades,
+1.5 GHz and 1.35 GHz (:doc:`speed_grade`). The outline is a
 rectangle of 297.216 x 185.760 um with its origin at the lower left corner
 and its long side running from west to east. The bit-plane input and the
 pass-through input are on the west edge, the decisions, the corrected data
@@ -128,7 +129,8 @@ or a word held until a synchronized handshake, inside the block.
      - Edge
      - Clock tree path in the timing models (SS, TT, FF)
    * - ``clk``
-     - 740.7 ps (1.35 GHz) in the functional mode, 10 ns in the shift mode
+     - 740.7 ps (1.35 GHz) or 666.6 ps (1.5 GHz) in the functional mode,
+       10 ns in the shift mode
      - 22 ps, 8 ps
      - north, x = 136.428 um
      - 219 to 278 ps, 164 to 208 ps, 131 to 169 ps
@@ -151,10 +153,11 @@ Resets
 low. Each can be asserted at any time, independently of the other, and must
 be held for at least four cycles of its clock with both clocks running. Each
 reset asserts asynchronously into its synchronizer and is released through
-it, so the logic of a domain is in reset from the third rising edge of its
-clock after the pin falls until the fourth rising edge after it rises. Each
-pin has at most 740.7 ps to its synchronizer (``set_max_delay`` in the
-functional constraints), and no hold check.
+it. The logic is in reset at every rising edge from the third after the pin
+falls to the fourth after it rises, both included. The first cycle out of
+reset ends at the fifth rising edge. Each pin has at most one ``clk`` period
+to its synchronizer (``set_max_delay`` in the functional constraints of each
+grade), and no hold check.
 
 .. list-table::
    :header-rows: 1
@@ -165,9 +168,11 @@ functional constraints), and no hold check.
    * - ``rst_n``
      - ``bp_ready``, ``cd_ready``, ``dec_valid`` and ``pt_out_valid`` are 0
        while the core is in reset. A section in flight is lost, and its
-       output stops without ``dec_last``. An APB access to ``DROPPED``,
-       ``STALE`` or ``CTX_DATA`` ends with ``apb_slverr`` = 1, while the local
-       registers answer as usual. After the release ``bp_ready`` and
+       output stops without ``dec_last``. A core access (a read of
+       ``DROPPED`` or ``STALE``, or a read or write of ``CTX_DATA``) ends with
+       ``apb_slverr`` = 1, except in its last few ``pclk`` cycles
+       (:doc:`interface`, Side effects), while the local registers answer as
+       usual. After the release ``bp_ready`` and
        ``cd_ready`` stay 0 until the core has received ``CTRL`` from the APB
        domain, and ``STATUS.CORE_READY`` reads 0 until then. The tag count
        restarts at 0.
@@ -237,10 +242,12 @@ The LDPC decoder must do the following for the block to work as specified:
   in any order.
 * Be reset together with ``rst_n``.
 * Keep its turnaround D, from a section's last output beat to its first
-  corrected beat, under about 240 cycles if every update is to be kept at the
-  full rate. A slot is busy for about 256 (fill) + 256 (equalize) + 12
-  (pipeline) + D + 256 (update) cycles, and four slots must free one every
-  256 cycles.
+  corrected beat, within the turnaround bound of :doc:`specification`
+  (Decoder turnaround bound) if every update is to be kept. Within the bound
+  no update is given up, whatever the pattern of ``dec_ready``. The input
+  keeps its full rate as well only for a somewhat shorter D, which the same
+  section gives, because a slot is busy from its first bit-plane beat to the
+  end of its write-back.
 
 With a slower decoder, ``CTRL.LOSSLESS`` chooses what gives way:
 
@@ -250,16 +257,17 @@ With a slower decoder, ``CTRL.LOSSLESS`` chooses what gives way:
 
    * - Mode
      - ``LOSSLESS``
-     - With D above about 240 cycles
+     - With D above the bound
    * - default
      - 0
-     - The input keeps its rate. The oldest slot that waits for its corrected
-       data gives up its update (counted in ``DROPPED``), and corrected data
+     - Updates may be given up, so that the input keeps its rate. A slot
+       that still waits for its corrected data when the next section needs
+       it gives up its update (counted in ``DROPPED``), and corrected data
        that arrives for it later is discarded (counted in ``STALE``).
    * - lossless
      - 1
-     - Every update is kept. ``bp_ready`` holds the input to
-       1024 / (780 + D) sections per 256 cycles.
+     - Every update is kept, and ``bp_ready`` lowers the input rate as the
+       specification gives.
 
 Your decoder's scheduler may assume that the first output beat of a section
 leaves at most 12 cycles after its first raw read, and that the 256 beats of

@@ -9,8 +9,9 @@ describes what you see at the ports and registers. The data formats, the
 section flow and the update are defined in :doc:`specification`, and the
 rules below refer to its sections by name.
 
-The top has two parameters, ``LANES`` (L, 24) and ``SCAN_CHAINS`` (16). Every
-figure below that depends on L is given for L = 24.
+The top has two parameters, ``LANES`` (L) and ``SCAN_CHAINS`` (16). The
+delivered macro has L = 12. Every figure below that depends on L is given for
+L = 12, some also for L = 24.
 
 Ports
 -----
@@ -367,7 +368,7 @@ transfer.
      - Beats per section
      - Framing
    * - bit-plane input
-     - 10L (240)
+     - 10L (120)
      - ``bp_first`` and ``bp_block`` on the first beat, ignored on the others.
        A section has no end marker and ends after its 10L-th beat.
    * - decision output
@@ -375,7 +376,7 @@ transfer.
      - ``dec_first`` on the first beat, ``dec_last`` on the last,
        ``dec_tag`` on every beat.
    * - corrected data
-     - 6L (144), or 1 with ``cd_drop``
+     - 6L (72), or 1 with ``cd_drop``
      - ``cd_first`` and ``cd_tag`` on the first beat. A beat with
        ``cd_first`` and ``cd_drop`` both set is the whole section.
 
@@ -388,19 +389,27 @@ Tags count the sections output since the core reset was released. The first
 section after the release has tag 0, the next tag 1, and the count wraps at
 256.
 
-In normal operation the block accepts bit-plane beats at up to 240 beats in
-256 cycles, because the 240 beats of a section are written as 256 raw words
+In normal operation the block accepts bit-plane beats at up to 120 beats in
+256 cycles, because the 120 beats of a section are written as 256 raw words
 at one word per cycle. It outputs one decision beat per cycle while
-``dec_ready`` is held high. A
-section's first output beat leaves at most 12 cycles after its first raw
-read. ``cd_ready`` follows the update pass, so it can stay low for long
-periods. Only one update pass runs at a time, and the next ``cd_first`` beat
-is accepted once the previous pass has consumed its last beat.
+``dec_ready`` is held high. A section's first output beat leaves at most 12
+cycles after its first raw read. With the equalizer idle and ``dec_ready``
+high, a section's first output beat leaves at most 30 cycles after its last
+bit-plane beat is accepted (25 at L = 24).
+
+``cd_ready`` follows the update pass, so it can stay low for long periods.
+Only one update pass runs at a time, and the next ``cd_first`` beat is
+accepted once the previous pass has consumed its last beat. If it is offered
+by then, it is accepted at most 23 cycles after the previous section's last
+corrected beat (12 at L = 24).
 
 ``bp_ready`` is low after the last beat of a section until the block can
 guarantee a slot for the next section's first beat. In the default mode that
-is a free slot or a slot that is waiting for its corrected data. In the
-lossless mode it is a free slot.
+is a free slot, or a slot that has waited long enough for its corrected data
+to be given up (see `Slots and corrected data`_) while no slot holds a filled
+section that the equalizer has not started. In the lossless mode it is a free
+slot. Once the block can guarantee a slot, ``bp_ready`` rises within one
+``clk`` cycle.
 
 A ``bp_first`` on any beat but the first of a section is a protocol error with
 an undefined outcome. Your testbench and your upstream logic must not
@@ -417,14 +426,16 @@ phase. ``apb_ready``, ``apb_slverr`` and ``apb_rdata`` are valid in the
 access-phase cycle with ``apb_ready`` = 1 and are 0 in every other cycle.
 
 Local registers (``CTRL``, ``STATUS``, ``CONFIG``, ``CTX_BLOCK``) answer in
-the second access-phase cycle, with one wait state. Core registers
-(``DROPPED``, ``STALE``, ``CTX_DATA``) answer when their handshake with the
-core returns, after a number of wait states that depends on both clocks and
-on the context arbiter.
+the second access-phase cycle, with one wait state. A read of ``DROPPED`` or
+``STALE``, or a read or write of ``CTX_DATA``, is a core access and is
+answered when its handshake with the core returns. With no core reset that
+takes six to nine wait states: six or seven with the context memory idle,
+and up to two more while other requests hold the context arbiter.
 
 An address that is not in the table below ends with ``apb_slverr`` = 1 and
-read data 0, and has no effect. A write to a read-only register is ignored
-and ends without an error.
+read data 0, and has no effect. A write to a read-only register, ``DROPPED``
+and ``STALE`` included, is ignored and ends after one wait state without an
+error, also during a core reset.
 
 Registers
 ---------
@@ -460,7 +471,10 @@ Registers
      - derived
      - ``CORE_READY``. 1 when the core is out of reset, has received the
        current ``CTRL``, and no newer ``CTRL`` write is still in flight.
-       Synchronized into ``pclk``.
+       Synchronized into ``pclk``. It reads 1 within 12 ``pclk`` cycles
+       after a ``CTRL`` write ends, and within 16 ``pclk`` cycles after the
+       pin of the later reset rises, unless another ``CTRL`` write or reset
+       comes in between.
    * -
      -
      - 1
@@ -468,15 +482,15 @@ Registers
      - 0
      - ``UPDATES_PENDING`` (from release 1.3). 1 while an update pass that
        took ``FREEZE`` = 0 has not yet written back. Synchronized into
-       ``pclk``, so it follows the core a few ``pclk`` cycles late. Bits 31:2
-       read 0.
+       ``pclk``, so it follows the core at most three ``pclk`` cycles late.
+       Bits 31:2 read 0.
    * - 0x008
      - ``CONFIG``
      - 7:0, 11:8
      - RO
      - fixed
      - ``LANES`` in bits 7:0 and the number of slots (4) in bits 11:8. At
-       L = 24 the register reads 0x418.
+       L = 12 the register reads 0x40C (0x418 at L = 24).
    * - 0x010
      - ``DROPPED``
      - 15:0
@@ -489,7 +503,9 @@ Registers
      - RO, core
      - 0
      - Corrected sections discarded since the core reset because their tag
-       matched no waiting slot, saturating at 0xFFFF.
+       matched no waiting slot, or their slot went to a first bit-plane beat
+       (see `Slots and corrected data`_), saturating at 0xFFFF. A section is
+       counted two cycles after its ``cd_first`` beat is accepted.
    * - 0x020
      - ``CTX_BLOCK``
      - 7:0
@@ -516,18 +532,28 @@ reads 0 until the value has arrived. Both bits travel together. The APB
 transfer itself ends after one wait state and does not wait for the core.
 The same transfer is started again whenever either reset ends.
 
-A read or write of ``DROPPED``, ``STALE`` or ``CTX_DATA`` travels to the core
-over a four-phase request and acknowledge handshake with held address, data
-and direction. A ``CTX_DATA`` write is one whole read-modify-write of the
-block's 512-bit context, granted by the context arbiter. A ``CTX_DATA`` read
-returns the word as it stands at one point within the transfer.
+A read of ``DROPPED`` or ``STALE``, or a read or write of ``CTX_DATA``, travels
+to the core over a four-phase request and acknowledge handshake with held
+address, data and direction. A ``CTX_DATA`` write is one whole
+read-modify-write of the block's 512-bit context, granted by the context
+arbiter. A ``CTX_DATA`` read returns the word as it stands at one point
+within the transfer.
 
 If the core is in reset when a core register access starts, or enters reset
 before the access completes, the access ends with ``apb_slverr`` = 1 and read
-data 0. A write may or may not have been applied if the core reset came after
-the core took the request. After its reset the core acts only on a rising
-edge of the synchronized request, so a request left over from before the
-reset is never served.
+data 0, and a write is not applied. This holds for a core reset of any legal
+length, because the APB side learns of every core reset through a handshake
+of its own. After its reset the core does not call itself ready again until
+the APB side has seen it in reset and acknowledged that, and until then it
+serves no request, so a request left over from before the reset is never
+served.
+
+The exception is a core reset that comes after the core has carried out the
+access, which the core does within the last five ``pclk`` cycles before
+``apb_ready`` rises. The access then ends with ``apb_slverr``, or, if the
+reset begins within the last four ``pclk`` cycles before ``apb_ready`` rises,
+the reset may be missed and the access completes normally with the value read
+before the reset. A write has been applied in both cases.
 
 Shared resources and ordering
 -----------------------------
@@ -593,17 +619,29 @@ write to the block changes neither.
 Slots and corrected data
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
+A slot waits for its corrected data from the cycle after its section's last
+output beat is accepted (``dec_valid``, ``dec_ready`` and ``dec_last`` high).
 A section takes a slot when its first bit-plane beat is accepted. A free slot
-is taken if there is one. In the default mode, when no slot is free, the
-oldest slot that is waiting for its corrected data gives up its update and is
-reallocated, and ``DROPPED`` increments. A slot that has been claimed by its
-corrected data is never given up. In the lossless mode no slot is given up
-and ``bp_ready`` stays low until a slot is free.
+is taken if there is one. In the default mode, when no slot is free, a slot
+that has waited 216 cycles or more, counted from its first cycle in the wait
+state, gives up its update and is reallocated, and ``DROPPED`` increments.
+It is the oldest such slot unless the table below says otherwise, and
+``bp_ready`` admits the first beat only as `Streaming interfaces`_ describes.
+A slot that has waited less, or has been claimed by its corrected data, is
+never given up. In the lossless mode no slot is given up and ``bp_ready``
+stays low until a slot is free.
 
-A ``cd_first`` beat whose tag matches a slot in the wait state claims that
-slot in the cycle it is accepted. The table gives the outcome when a
-``cd_first`` beat and a first bit-plane beat want the same slot, which can
-happen only in the default mode when no slot is free.
+A decoder that keeps within the turnaround bound of the specification
+(section Decoder turnaround bound) therefore never has an update given up,
+whatever the pattern of ``dec_ready``. Beyond the bound the default mode may
+give up updates, and it does so to keep the input at its full rate.
+
+A ``cd_first`` beat whose tag matches a waiting slot claims that slot. One
+accepted in the same cycle as its section's last output beat, or later, finds
+the slot waiting, and one accepted earlier is stale. The table gives the
+outcome when a ``cd_first`` beat and a first bit-plane beat want the same
+slot, which can happen only in the default mode when no slot is free and a
+waiting slot can be given up.
 
 .. list-table::
    :header-rows: 1
@@ -618,7 +656,16 @@ happen only in the default mode when no slot is free.
    * - One cycle before, or in the same cycle as, the first bit-plane beat
      - The first beat takes the slot. The slot gives up its update
        (``DROPPED`` increments) and the corrected section is discarded as
-       stale (``STALE`` increments).
+       stale (``STALE`` increments). If another waiting slot can be given up,
+       the first beat gives that slot up instead, and the claim stands.
+   * - ``cd_drop`` two or more cycles before the first bit-plane beat
+     - The drop frees its slot first, and the first beat takes that free
+       slot. Neither counter changes.
+   * - ``cd_drop`` one cycle before, or in the same cycle as, the first
+       bit-plane beat
+     - The first beat takes the dropped section's slot, and the drop counts
+       as a contested ``cd_first`` beat: ``DROPPED`` and ``STALE`` each
+       increment. Every other waiting slot keeps its section.
 
 Corrected data whose tag matches no slot in the wait state is stale. This
 includes a tag whose slot has been given up, a tag from before a core reset,
@@ -675,8 +722,9 @@ Mode change
 The core uses its own copy of ``CTRL.LOSSLESS``, which changes when a new
 value arrives over the ``CTRL`` handshake. Slots already allocated keep their
 sections, and updates already given up stay given up. From the change on, a
-waiting slot can be given up at the next allocation if the new mode is the
-default one, and cannot if it is the lossless one. When
+waiting slot can be given up at the next allocation, under the rule of `Slots
+and corrected data`_, if the new mode is the default one, and cannot if it is
+the lossless one. When
 ``STATUS.CORE_READY`` reads 1 after a ``CTRL`` write, the core has the new
 value.
 
@@ -684,11 +732,12 @@ Resets
 ------
 
 Each reset asserts asynchronously into its synchronizer and reaches the logic
-of its domain as a synchronous signal. The logic is in reset from the third
-rising edge of the domain's clock after the reset pin falls until the fourth
-rising edge after it rises. The domain's handshake outputs are 0 from the
-first of these edges, so no transfer is accepted while the logic behind the
-port is in reset. A transfer accepted before that edge is lost with the rest
+of its domain as a synchronous signal. The logic is in reset at every rising
+edge of the domain's clock from the third after the pin falls to the fourth
+after it rises, both included. The first cycle out of reset ends at the fifth
+rising edge. The domain's handshake outputs are 0 from the first of these
+edges, so no transfer is accepted while the logic behind the port is in
+reset. A transfer accepted before that edge is lost with the rest
 of the domain's state.
 
 .. list-table::
@@ -717,9 +766,10 @@ Transfers in flight
 ~~~~~~~~~~~~~~~~~~~
 
 During a core reset ``bp_ready``, ``cd_ready`` and ``dec_valid`` are 0. A
-section whose beats were partly accepted or partly output is lost. An APB
-access to a core register that is in progress or starts during the core
-reset ends with ``apb_slverr``, while the local registers answer as usual.
+section whose beats were partly accepted or partly output is lost. A core
+access that is in progress or starts during the core reset ends with
+``apb_slverr`` as `Side effects`_ describes, while the local registers answer
+as usual.
 The decoder must be reset together with ``rst_n``, because the tag count
 restarts at 0 and a section held across the reset would return with a tag
 that a new section may carry.

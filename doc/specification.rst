@@ -27,7 +27,7 @@ Parameters
      - Value
      - Meaning
    * - ``LANES`` (L)
-     - 24 (set by trial synthesis, see `Sizing`_)
+     - 12 in the delivered macro (set by trial synthesis, see `Sizing`_)
      - lanes; even, and a divisor of 384 (12, 16 or 24)
    * - cells per lane segment
      - 256
@@ -55,7 +55,7 @@ Bit-plane input
 Bit-plane beats arrive over ``bp_valid``/``bp_ready`` in groups of five:
 planes 0 to 4 of the same 128 stream positions. Bit i of the beat of plane p
 in group g is bit p of the level code of stream position 128g + i. A section
-is 2L groups, 10L beats (240 at L = 24). The first beat of a section carries
+is 2L groups, 10L beats (120 at L = 12). The first beat of a section carries
 ``bp_first`` and the block index ``bp_block[7:0]``. Both are ignored on every
 other beat. ``bp_first`` on any beat but the first of a section is a
 protocol error and its outcome is undefined.
@@ -79,7 +79,7 @@ Corrected data
 
 Corrected page bits return over ``cd_valid``/``cd_ready`` in the same stream
 order, in groups of three beats: the lower, middle and upper page bits of 128
-stream positions. A corrected section is 6L beats (144 at L = 24). Its first
+stream positions. A corrected section is 6L beats (72 at L = 12). Its first
 beat carries ``cd_first`` and the section's tag on ``cd_tag[7:0]``. A section
 whose decode failed is released by a single beat with ``cd_first`` and
 ``cd_drop`` set, and no update is made for it.
@@ -323,39 +323,55 @@ moves through these states:
      - the equalizer starts reading the slot (sections equalize in order)
    * - equalize
      - the first raw read
-     - the last decision has been written
+     - the section's last output beat has been accepted at the port
+       (``dec_valid``, ``dec_ready`` and ``dec_last`` high)
    * - wait
-     - the equalization is complete
+     - one cycle after the section's last output beat is accepted
      - corrected data with the slot's tag is accepted (claimed), or the slot is
-       given up
+       given up under the allocation rule below. A ``cd_drop`` beat frees the
+       slot two cycles after it is accepted
    * - update
      - the slot is claimed by a ``cd_first`` beat with its tag
-     - the write-back operation ends, whether it writes or is frozen (at once
-       for ``cd_drop``)
+     - the write-back operation ends, whether it writes or is frozen. With no
+       other request waiting at the context arbiter, the operation ends and
+       the slot is free at most 54 cycles after the section's last corrected
+       beat is accepted (38 at L = 24)
 
 Allocation takes a free slot if there is one. In the default mode, when no
-slot is free, the oldest slot in the wait state gives up its update: it is
-reallocated, and the ``DROPPED`` counter increments. A slot in the update
-state is never given up. Setting ``CTRL.LOSSLESS`` selects the lossless mode,
-in which no slot is given up and the input waits for a free slot instead.
+slot is free, the oldest slot that has been in the wait state for at least
+216 cycles, counted from its first cycle in that state, gives up its update:
+it is reallocated, and the ``DROPPED`` counter increments. A slot that has
+waited less, or is in the update state, is never given up. Setting
+``CTRL.LOSSLESS`` selects the lossless mode, in which no slot is given up and
+the input waits for a free slot instead.
 
 ``bp_ready`` is low after the last beat of a section until the block can
 guarantee a slot for the next section's first beat: a free slot, or in the
-default mode a slot in the wait state. The slot is allocated when that beat is
-accepted. A ``cd_first`` beat accepted in the same cycle as that first
-bit-plane beat, or one cycle earlier, loses a contested slot to it: if it
-would claim the only slot that the first beat can take, the slot is given up
-and the corrected section is discarded as stale. A ``cd_first`` beat accepted
-two or more cycles earlier claims its slot, and ``bp_ready`` is computed with
-that claim counted.
+default mode a slot that can be given up under the rule above while no slot
+is in the ready state. A section admitted in place of a waiting one could not
+start before the filled sections ahead of it, so no update is given up while
+the equalizer has one queued. The slot is allocated when that beat is
+accepted.
+
+A ``cd_first`` beat accepted in the same cycle as that first bit-plane beat,
+or one cycle earlier, is in the contested window. When no slot is free, a
+claim in the window loses a contested slot to the first beat: if it would
+claim the only slot that the first beat can take, the slot is given up and
+the corrected section is discarded as stale. A ``cd_drop`` beat in the window
+gives its own slot to the first beat, which counts as a contested
+``cd_first`` beat (``DROPPED`` and ``STALE`` each increment), and every other
+waiting slot keeps its section. A ``cd_first`` beat accepted two or more
+cycles earlier claims or frees its slot first, and ``bp_ready`` is computed
+with that counted.
 
 Corrected sections
 ~~~~~~~~~~~~~~~~~~
 
 A ``cd_first`` beat whose tag matches a slot in the wait state claims that
-slot in the same cycle. A claimed slot cannot be given up. Corrected data
-whose tag matches no slot in the wait state (a stale or mismatched section)
-is accepted in full (6L beats, or the one ``cd_drop`` beat) and discarded,
+slot. One accepted in the same cycle as its section's last output beat, or
+later, finds the slot in the wait state. A claimed slot cannot be given up.
+Corrected data whose tag matches no slot in the wait state (a stale or
+mismatched section) is accepted in full (6L beats, or the one ``cd_drop`` beat) and discarded,
 and the ``STALE`` counter increments once for the section.
 
 Only one update pass runs at a time. Corrected beats of a claimed section are
@@ -366,13 +382,38 @@ the previous pass has consumed its last beat.
 Decoder turnaround bound
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A slot is busy for about 256 (fill) + 256 (equalize) + 12 (pipeline) + D
-(the decoder's turnaround from the section's last output beat to its first
-corrected beat) + 256 (update) cycles. A new section needs a slot every 256
-cycles, so four slots keep the full input rate only while D stays under
-about 240 cycles. With a slower decoder the default mode gives up updates and
-keeps the rate, and the lossless mode keeps every update and lowers the rate
-(to 1024 / (780 + D) sections per 256 cycles).
+D is the decoder's turnaround, from a section's last output beat to its
+first corrected beat, both as accepted at the ports. The turnaround bound is
+D = 217 cycles. A decoder within it never has an update given up, whatever
+the pattern of ``dec_ready``. The bound follows from the allocation rule. A
+slot enters the wait state one cycle after its last output beat, and
+``bp_ready`` rises in the cycle after the slot may be given up, so the first
+beat that takes the slot is accepted 219 cycles after the last output beat
+at the earliest. A ``cd_first`` beat accepted two cycles before that first
+beat still claims the slot.
+
+Whether the input also keeps its full rate depends on how long a slot is
+busy, from its section's first bit-plane beat to the end of its write-back.
+At the full rate and L = 12 that is 266 cycles of fill and of waiting for the
+equalizer, 267 cycles from the first raw read to the last output beat, D, 229
+cycles of corrected beats at the pace of the update pass, and 54 cycles of
+write-back, 816 + D cycles in all (the same total at L = 24). A freed slot is
+taken by the next first beat two cycles later at the earliest, and a new
+section needs a slot every 256 cycles. Four slots therefore keep every update
+at the full rate while D is 206 cycles or less, with ``dec_ready`` held high.
+For a longer D the lossless mode keeps every update and lowers the input to
+1024 / (818 + D) sections per 256 cycles, and the default mode does the same
+within the bound.
+
+Beyond the bound the default mode may give up updates. It gives up a slot
+only when a first beat would otherwise wait for it, so with a slow decoder
+the input keeps its full rate. Just above the bound a decoder that answers
+at an even pace can still claim every slot before the next section needs it,
+and the input then slows as in the lossless mode.
+
+At L = 24 the corrected-data input takes 257 cycles per section at its
+fastest, so with every update kept the input runs at no more than 256/257 of
+the full rate.
 
 Context versions
 ----------------
@@ -415,10 +456,11 @@ held.
 Each reset asserts asynchronously into its synchronizer and reaches the logic
 as a synchronous signal: two flip-flops with an asynchronous clear, then two
 plain flip-flops, so that registers, clock-gate enables and port gating see
-both assertion and release on clock edges. The logic of a domain is in reset
-from the third rising edge after its reset pin falls until the fourth rising
-edge after it rises. ``test_mode`` bypasses the synchronizers, so that scan
-controls every register's reset.
+both assertion and release on clock edges. The logic is in reset at every
+rising edge from the third after the pin falls to the fourth after it rises,
+both included. The first cycle out of reset ends at the fifth rising edge.
+``test_mode`` bypasses the synchronizers, so that scan controls every
+register's reset.
 
 No port accepts a transfer while the logic behind it is in reset: each
 handshake output (``bp_ready``, ``cd_ready``, ``dec_valid``, ``apb_ready``)
@@ -455,10 +497,16 @@ asserts is carried out, and its answer is dropped.
 
 When either reset ends, the APB domain sends ``CTRL`` to the core again. After
 a core reset, ``bp_ready`` and ``cd_ready`` stay low until that value has
-arrived. The decoder must be reset together with ``rst_n``. An APB access
-that needs the core (``DROPPED``, ``STALE``, ``CTX_DATA``) while the core is
-in reset, or whose core is reset before it completes, ends with
-``apb_slverr``.
+arrived. The decoder must be reset together with ``rst_n``.
+
+The core accesses are a read of ``DROPPED`` or ``STALE`` and a read or write
+of ``CTX_DATA``. One that starts while the core is in reset, or whose core
+enters reset before it completes, ends with ``apb_slverr`` and read data 0,
+and a write is not applied, for a core reset of any legal length. The APB
+side learns of every core reset through a handshake: after its reset the core
+does not call itself ready again until the APB side has seen it in reset and
+acknowledged that. The exception is a core reset in the last few ``pclk``
+cycles of an access, which :doc:`interface` describes under Side effects.
 
 Every register but the reset synchronizers is a mux-D scan flop with a
 synchronous reset or none. Clock gates are instantiated per lane and per
@@ -544,7 +592,7 @@ Throughput
 
 The sustained rate is one cell per lane per cycle: 256 cycles per section.
 The bit-plane input needs 10L beats per section against 256 raw writes, so
-``bp_ready`` throttles the input to 240 beats in 256 cycles at L = 24. The
+``bp_ready`` throttles the input to 120 beats in 256 cycles at L = 12. The
 figure ``cell_rate`` is the cells delivered per lane per cycle between the
 first and the last output beat of a run, and must be at least 0.99.
 
