@@ -373,8 +373,8 @@ weighed for the links that still part higher up, and a delay cell was
 kept: a latch is larger than a delay cell, and these links are a few
 hundred.
 
-At ``LANES`` = 12 the chains on ``clk`` hold 1,328 or 1,329 flops and chain 15
-holds 185.
+At ``LANES`` = 12 the chains on ``clk`` hold 1,481 or 1,482 flops and chain 15
+holds 192 (scan chain file of run r21).
 
 Spare cells
 -----------

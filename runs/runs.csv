@@ -42,3 +42,6 @@ p10,2026-12-23,0e982a1 + lane change L1 to L4 and U1 (first version) and C1,plac
 p11,2026-12-23,0e982a1 + lane change (magnitude after the shift) and C1,place,-0.9,-0.9,9.5,not routed,not routed,33883
 g07,2026-12-23,7eb0d7d,final (router; route check passed; SLVT 26.9%),1.8,0.0,8.4,0,0,34827
 r20,2026-12-23,8a264dc,whole sign-off of both grades on one layout by one make signoff from a clean checkout (felloe_eq_1g5 and felloe_eq SIGNOFF PASS; final DEF equal to g07's),3.0,0.0,7.7,0,0,34827
+g08,2026-12-23,c60bcee (the three repairs at the ports),final (router; 1 end failing in the flow and again with the ECO keeping every gain; sign-off slack -6.8 ps at the egress head clock gate's enable from dec_ready),-0.9,-0.9,10.3,0,0,not recorded
+g09,2026-12-23,c60bcee + the egress's last-beat flag kept off the dec_ready path (working tree; not committed),final (router; the ECO undid its round),-29.2,-1844.6,8.6,0,0,34684
+g10,2026-12-23,4cc6723 (216-cycle wait guard),final (router; the head clock gate's enable still 6.2 ps short),-6.2,-6.8,9.9,0,0,not recorded
