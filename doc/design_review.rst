@@ -153,9 +153,10 @@ assertion is one of the RTL assertions in ``eq_slot_ctrl``.
      - The tag check claims the slot in the same cycle, and a claimed slot is
        never given up. If the slot was given up first, the corrected section
        is discarded as stale.
-     - **tags** (through the assertion of one access per macro per cycle;
-       the assertion that a claimed slot is never given up does not fire on
-       this fault)
+     - **drop_race** (its counters; the assertion that a claimed slot is
+       never given up does not fire on this fault). No run shows the
+       allocation winning a slot that a claim in its window wants, since
+       the wait guard of P2 always leaves the first beat a second slot
    * - C3
      - In the lossless mode a first beat is accepted with no slot, so its
        context is read only after a later update, which breaks the version
