@@ -10,8 +10,8 @@ pass-through input are on the west edge, the decisions, the corrected data
 and the pass-through output on the east edge, and APB, clocks, resets and
 scan on the north edge. The south edge has no pin. Ports and registers are
 described in :doc:`interface`, and the outline and pin placement in
-:doc:`floorplan`. The figures below are those of layout r17, which was
-signed off.
+:doc:`floorplan`. The figures below are those of layout r21, which is
+release 1.5 and was signed off at both grades.
 
 Pins
 ----
@@ -63,7 +63,7 @@ outline from ``pt_in_*`` on the west edge to ``pt_out_*`` on the east edge.
 It passes two register stages on ``clk``. A value therefore leaves exactly
 two ``clk`` cycles after it enters, unchanged. Each stage is held next to its
 edge by a placement region 20 um wide over the band of the bus's pins
-(layout r17):
+(layout r21):
 
 .. list-table::
    :header-rows: 1
@@ -74,17 +74,16 @@ edge by a placement region 20 um wide over the band of the bus's pins
      - From the east edge
    * - 1 (``west_*``)
      - 272
-     - 13.2 to 20.8 um
-     - 276.4 to 284.0 um
+     - 12.4 to 20.8 um
+     - 276.4 to 284.8 um
    * - 2 (``east_*``)
      - 272
-     - 275.1 to 283.4 um
-     - 13.8 to 22.1 um
+     - 275.1 to 282.6 um
+     - 14.6 to 22.1 um
 
 Each segment meets its budget at SS and FF with the hand-off views; the
-worst is hold at FF into stage 1, +10.0 ps (``runs/r17_hold_recovery.rst``).
-Release 1.0 was made from layout r11, which had no regions and both stages
-in the east half of the crossing; its release record gives those places. The
+tightest is setup at SS into stage 1 at 1.5 GHz, +4.7 ps, and hold at FF
+into stage 1, +10.0 ps (``runs/r21_release_1_5.rst``). The
 bus has no handshake and no other connection inside the block. A core reset
 (``rst_n``) clears ``pt_out_valid`` and the valid bits of both stages. The
 data and tag registers have no reset and keep passing values through.
@@ -133,12 +132,12 @@ or a word held until a synchronized handshake, inside the block.
        10 ns in the shift mode
      - 22 ps, 8 ps
      - north, x = 136.428 um
-     - 219 to 278 ps, 164 to 208 ps, 131 to 169 ps
+     - 235 to 285 ps, 177 to 219 ps, 144 to 182 ps
    * - ``pclk``
      - 10 ns (100 MHz) in both modes
      - 22 ps, 8 ps
      - north, x = 136.716 um
-     - 59 to 65 ps, 45 to 50 ps, 37 to 41 ps
+     - 76 to 81 ps, 58 to 63 ps, 48 to 53 ps
 
 The clock tree path is the shortest and longest insertion delay of the
 timing model at the smallest input slew, with the 5% on-chip variation of the
@@ -207,23 +206,18 @@ directly and are timed as data on their clocks (4 ns) in the shift mode.
      - Ports
    * - 0 to 14
      - ``clk``
-     - 1,328 or 1,329, and 1,335 for chain 4
+     - 1,481 or 1,482
      - ``scan_in[i]`` and ``scan_out[i]``, north edge, M5
    * - 15
      - ``pclk``
-     - 189
+     - 192
      - ``scan_in[15]`` and ``scan_out[15]``, north edge, M5
 
 Each chain follows the clock tree, so that consecutive flops share a leaf of
 the tree. The order of the flops in a chain is therefore set by the layout
 and changes with it: take it from the scan chain file of the release, never
-from an earlier one. Chain lengths and ports stay as in the table.
-
-Release 1.3 adds ten registers to the layout of release 1.2 by an ECO. Each
-one joins the chain of its own clock right after its nearest register on
-that clock and shares that register's clock leaf: six on ``clk`` (all in
-chain 4, which grows from 1,329 to 1,335) and four on ``pclk`` (chain 15,
-from 185 to 189). Every other chain keeps its flops and order.
+from an earlier one. The lengths in the table are those of release 1.5. The
+18 spare scan flops are on no chain.
 
 The scan flops have an inverted output only, so a chain with an odd number of
 inversions returns the complement of what was shifted in. The scan chain file
@@ -478,8 +472,9 @@ the same name for ``fakeram_256x128`` and ``fakeram_256x64``.
 Figures
 -------
 
-The figures below come from layout r17 and the whole sign-off run on it
-(``runs/r17_hold_recovery.rst``).
+The figures below come from layout r21 and the sign-off run of the 1.5 GHz
+grade on it (``runs/r21_release_1_5.rst``); the 1.35 GHz power comes from
+the same layout's recorded figures.
 Figures that involve the SRAM macros rest on their typical-only views and
 are estimates.
 
@@ -492,18 +487,18 @@ are estimates.
    * - Outline
      - die 297.216 x 185.760 um, core 292.896 x 181.440 um
    * - Placed instances
-     - 100,236 cells without fill and taps, the 16 SRAM macros aside,
-       from 85,135 synthesized cells, 3,104 of them hold buffers
+     - 116,531 cells without fill and taps, the 16 SRAM macros aside,
+       from 95,541 synthesized cells, 20.5% of them SLVT
    * - Clock insertion delay of ``clk`` and ``pclk``
-     - see Clocks (timing models of r17)
+     - see Clocks (timing models of r21)
    * - Power in the workload run
-     - 125.4 mW at TT, of which 100.3 mW in the SRAM macros: 60.3 mW from
-       their typical views and the 3 mW or 2 mW that the analysis adds to each
-       (estimate)
+     - 136.3 mW at TT at 1.5 GHz, of which 106.7 mW in the SRAM macros
+       (estimate, from their typical views and the 3 mW or 2 mW that the
+       analysis adds to each); 127.7 mW at 1.35 GHz
    * - Static IR drop on ``VDD`` and ``VSS``
-     - 1.17% (8.2 mV) on ``VDD`` and 0.86% (6.0 mV) on ``VSS``, both worst
-       at ``u_dec4``, against the limit of 3%, with the bump feed of Supply
-       and 3 mW or 2 mW added for each SRAM macro
+     - 1.26% (8.8 mV, worst at ``u_dec4``) on ``VDD`` and 1.03% (7.2 mV)
+       on ``VSS`` at 1.5 GHz, against the limit of 3%, with the bump feed of
+       Supply and 3 mW or 2 mW added for each SRAM macro
    * - Scan chain lengths
-     - chains 0 to 14 on ``clk`` with 1,328 or 1,329 flops and chain 4 with
-       1,335, chain 15 on ``pclk`` with 189 flops
+     - chains 0 to 14 on ``clk`` with 1,481 or 1,482 flops, chain 15 on
+       ``pclk`` with 192 flops

@@ -170,10 +170,11 @@ still leaves at edge 11 of the latency table.
 Sign-off
 --------
 
-Run r20 built this layout from a clean checkout of ``8a264dc`` and signed
-it off at both grades (``runs/r20_release_1_4.rst``): at 666.6 ps the worst
-setup is +3.0 ps at SS and the worst hold +7.7 ps at FF; at 740.7 ps the
-same layout has +77.1 ps of setup. The worst setup end at both grades is a
-pass-through input register, within the port budget of the pass-through
-bus; no lane, update or context path is the worst. The frozen check found
-no change to release 1.3's outline, ports, pins or pass-through order.
+Run r21 built the layout of release 1.5, with the same pipeline, from a
+clean checkout and ran the whole sign-off at 1.5 GHz on it
+(``runs/r21_release_1_5.rst``): the worst setup is +6.2 ps at SS and the worst hold +9.2 ps at FF. At
+740.7 ps the same layout has +80.3 ps of setup (the slack check of its
+recorded figures). The worst setup end is a pass-through input register,
+within the port budget of the pass-through bus; no lane, update or context
+path is the worst. The frozen check found no change to release 1.3's
+outline, ports, pins or pass-through order.
