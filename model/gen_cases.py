@@ -1547,7 +1547,7 @@ def run_backpressure_updates(sc, kind='every3'):
         sc.equalized(s[i])
 
         # the decoder answers after the last output beat, once the block's next section is in
-        gates = [gate('DECL', s[i], rng.randint(*delays))]
+        gates = [gate('DECL', s[i], delays[0] if delays[0] == delays[1] else rng.randint(*delays))]
         later = [k for k in s if k > i and sc.bp[k]['block'] == block(i)]
         if later:
             gates.append(gate('BPF', later[-1], 0))
@@ -1702,9 +1702,9 @@ RUNS = {
     'reset_short': run_reset_short,
     'backpressure_updates': run_backpressure_updates,
     'backpressure_random': lambda sc: run_backpressure_updates(sc, 'random'),
+    'drop_race': run_drop_race,
     'backpressure_guard': lambda sc: run_backpressure_updates(sc, 'guard'),
     'backpressure_slow': lambda sc: run_backpressure_updates(sc, 'slow'),
-    'drop_race': run_drop_race,
 }
 
 
