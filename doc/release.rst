@@ -1,7 +1,9 @@
 Releases
 ========
 
-Release 1.4 of ``felloe_eq`` (tag ``v1.4``) is a 1.5 GHz speed grade that
+Release 1.5 of ``felloe_eq`` repairs three faults that release 1.4 shows
+at its ports, in one RTL change and one new layout in the same slot.
+Release 1.4 (tag ``v1.4``) is a 1.5 GHz speed grade that
 drops into the slot of the 1.35 GHz macro, built from sources that carry
 release 1.3's function (:doc:`speed_grade`). One layout serves both grades:
 it is closed at 1.5 GHz, and the 1.35 GHz limits sign off the same layout.
@@ -55,6 +57,89 @@ ones byte for byte:
 Sign-off was not run again on these builds. The start layout of the
 1.5 GHz grade's frozen check (``signoff/release_1_3_start.def``) was written
 from the ``v1.3`` build's ECO DEF with ``scripts/start_def.py``.
+
+Release 1.5
+-----------
+
+What the release rests on
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - RTL
+     - ``4cc6723``: release 1.4's RTL with the three repairs of
+       :doc:`design_review` (rows P1 to P3)
+   * - Run commit
+     - ``e3a9649``: the RTL, the bench and vectors of the repairs, the
+       clock tree stage's SLVT head gate, the ECO stage keeping every gain,
+       and the recorded figures of the checks that carry slack, power,
+       cells and wire length
+   * - Run
+     - r21 (``runs/r21_release_1_5.rst``)
+   * - Layout
+     - final DEF MD5 ``a819fae48b4d7494701d8bd7eb0f67e9``; 116,531 placed
+       cells without taps and fill, 16 SRAM macros, 180 spare cells and 18
+       tie cells
+   * - Verdicts
+     - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
+       ``e3a9649``: the layout, the 1.5 GHz release bars with 30 checks
+       passed and the record failed on two figures not yet renewed, and
+       the own checks passed; after the renewal (``0c9d196``), on the same
+       build: ``SIGNOFF PASS felloe_eq: 30 passed; not applicable: frozen,
+       antenna, rebuilt, levels`` and ``SIGNOFF PASS felloe_eq_1g5: 31 passed; not applicable: antenna, rebuilt, levels``, record 18 of 18 each
+   * - Drop-in
+     - the frozen check of ``signoff/felloe_eq_1g5.toml`` finds 0 changes
+       to ports, pins, pin order and outline against release 1.3's start
+       layout
+   * - Testbench
+     - twelve runs carrying twenty-three tests, at 666.6 ps and 740.7 ps;
+       seventeen planted faults, each caught
+
+What changed from release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A core reset of any legal length now ends a core-register access that it
+  meets with ``apb_slverr``, except in the last four ``pclk`` cycles of the
+  access, and ``CTRL`` is sent again after it (:doc:`interface`, Side
+  effects).
+* The default mode gives up a waiting slot only once it has waited 216
+  cycles and while no filled section waits for the equalizer, and a slot
+  waits from the cycle after its section's last output beat. A decoder
+  within the turnaround bound of 217 cycles loses no update, whatever
+  ``dec_ready`` does (:doc:`specification`, Decoder turnaround bound).
+* A first beat in the window of a ``cd_drop`` beat takes the dropped slot,
+  and the drop counts as a contested ``cd_first`` beat.
+* The documents give the delivered ``LANES`` = 12 and the figures of the
+  repaired design at the ports.
+* A new layout: 95,541 synthesized cells (1,297 more), the egress head
+  register's clock gate in SLVT. Figures at 1.5 GHz: setup +6.2 ps at SS,
+  hold +9.2 ps at FF, 136.27 mW; at 1.35 GHz setup +80.3 ps, 127.70 mW.
+
+What is signed off and what is open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both configurations passed their release bars on the layout of run r21,
+and ``signoff/pending`` is empty. The first 1.5 GHz run of ``make signoff``
+failed only its record, on the cell area and the count of excepted ends,
+which the recording before the run had left at release 1.4's values; both
+were recorded again and the release bars of both grades then passed on the
+same build.
+
+Open: CI with its three lanes was not timed on an idle machine. As in
+release 1.4: the SRAM macros have typical-only views and no layout, so
+timing through them, power and IR drop are estimates; the rtl check rests
+335 of 69,759 points on random cycles rather than on proof; the DRC deck
+ran on 114 of the die's 570 windows; eight mutants survive the sign-off
+bench, six of which the lane probe catches (``tb/README.rst``); no test
+shows the core copy of ``FREEZE`` losing its reset. New with this release:
+no run shows a first beat winning a slot that a claim in its window wants,
+since the wait guard always leaves it a second slot; the first-beat latency
+assertion can fire when ``dec_ready`` is low in the cycle of the raw read,
+which no run of the bench reaches.
 
 Release 1.4
 -----------

@@ -45,3 +45,4 @@ r20,2026-12-23,8a264dc,whole sign-off of both grades on one layout by one make s
 g08,2026-12-23,c60bcee (the three repairs at the ports),final (router; 1 end failing in the flow and again with the ECO keeping every gain; sign-off slack -6.8 ps at the egress head clock gate's enable from dec_ready),-0.9,-0.9,10.3,0,0,not recorded
 g09,2026-12-23,c60bcee + the egress's last-beat flag kept off the dec_ready path (working tree; not committed),final (router; the ECO undid its round),-29.2,-1844.6,8.6,0,0,34684
 g10,2026-12-23,4cc6723 (216-cycle wait guard),final (router; the head clock gate's enable still 6.2 ps short),-6.2,-6.8,9.9,0,0,not recorded
+r21,2026-12-23,e3a9649 (layout) and 0c9d196 (renewed record),whole sign-off by make signoff SIGNOFF_ARGS=--release from a clean checkout (1.5 GHz: record failed on two figures not yet renewed; 30 other checks passed); after the renewal felloe_eq and felloe_eq_1g5 release bars SIGNOFF PASS on the same build,6.2,0.0,9.2,0,0,35198

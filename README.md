@@ -13,81 +13,85 @@ grades from one layout: 1.5 GHz and the requirements' 1.35 GHz.
 
 <img src="doc/images/felloe_eq_routed.png" width="420" alt="Routed felloe_eq: SRAM row along the south edge, lanes above, pass-through band at the north edge">
 
-The picture shows the routed layout of release 1.4 (run r20).
+The picture shows the routed layout of release 1.5 (run r21).
 
 The specification, interface, floorplan, speed grades, integration notes
 and the design review table are in [doc/](doc/index.rst).
 
 ## Targets and results
 
-Release 1.4 is a new implementation from RTL that drops into the slot of
-the 1.35 GHz macro of release 1.3: the same die, pins and pass-through bit
-order, and the same function at the ports. Its layout is closed at 1.5 GHz,
-and both grades' limits sign it off. Figures come from run r20
-(`runs/r20_release_1_4.rst`): one `make signoff SIGNOFF_ARGS=--record` from
-a clean checkout of commit `8a264dc` into an empty build folder, then the
-release bars of both configurations on the same build. Release 1.3's figures
-are those of run r19. `runs/runs.csv` has every run, `doc/release.rst` the
-releases.
+Release 1.5 repairs three faults at the ports of release 1.4 (a short core
+reset during a core-register access, updates given up under output
+backpressure, and a `cd_drop` beat racing a first beat) and is laid out
+again from RTL in the same slot: the same die, pins and pass-through bit
+order. Its layout is closed at 1.5 GHz, and both grades' limits judge it.
+Figures come from run r21 (`runs/r21_release_1_5.rst`): one `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of commit `e3a9649` into an
+empty build folder, and the runs that followed it on the same layout.
+Release 1.4's figures are those of run r20. `runs/runs.csv` has every run,
+`doc/release.rst` the releases.
 
-| Target | Required | 1.5 GHz (`felloe_eq_1g5`) | 1.35 GHz (`felloe_eq`) | Release 1.3 (1.35 GHz) |
+| Target | Required | 1.5 GHz (`felloe_eq_1g5`) | 1.35 GHz (`felloe_eq`) | Release 1.4 (1.5 GHz) |
 |---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV, 22 ps setup uncertainty | 666.6 ps at 1.5 GHz, 740.7 ps at 1.35 GHz | met: 45 of 45 slack items, both modes at SS, TT and FF; worst setup +3.0 ps at SS | met: 45 of 45 slack items; worst setup +77.1 ps at SS | +15.6 ps |
-| Hold, 8 ps uncertainty | met at every corner | worst +7.7 ps (shift, FF), +8.1 ps (func, FF), +20.5 ps (func, SS) | the same: +7.7 ps (shift, FF), +8.1 ps (func, FF) | +9.7 ps at FF |
+| Core clock at SS (0.63 V, 100 C), 5% OCV, 22 ps setup uncertainty | 666.6 ps at 1.5 GHz, 740.7 ps at 1.35 GHz | met: 45 of 45 slack items, both modes at SS, TT and FF; worst setup +6.2 ps at SS (pass-through input) | met: 45 of 45 slack items; worst setup +80.3 ps at SS | +3.0 ps |
+| Hold, 8 ps uncertainty | met at every corner | worst +9.2 ps (func and shift, FF), +27.8 ps (SS) | the same layout and tree | +7.7 ps |
 | APB clock, scan shift | 100 MHz | met | met | met |
-| Port budgets from the mean clock arrival | bp 330, cd 300, dec 300, pt 370 ps, APB 4 ns | met; port registers within 11.3 ps of the mean arrival at SS | met; the same tree | 17.2 ps |
-| Clock slew at registers (TT) | 60 ps | 28.5 ps | the same tree | 26.7 ps |
-| Outline (die) | 1.6 : 1, at most 55,300 um2; release 1.3's | 297.216 x 185.76 um, 55,211 um2; frozen check: 0 changes to outline, ports, pins, pin order against release 1.3 | the same layout | 55,211 um2 |
+| Port budgets from the mean clock arrival | bp 330, cd 300, dec 300, pt 370 ps, APB 4 ns | met; port registers within 11.9 ps of the mean arrival at SS | the same tree | 11.3 ps |
+| Clock slew at registers (TT) | 60 ps | 27.3 ps | the same tree | 28.5 ps |
+| Outline (die) | 1.6 : 1, at most 55,300 um2; release 1.3's | 297.216 x 185.76 um, 55,211 um2; frozen check: 0 changes to outline, ports, pins, pin order against release 1.3 | the same layout | the same |
 | Signal routing | M1 to M7, M8 and M9 power only | no signal wire above M7 | the same layout | the same |
-| Static IR drop per rail (bump feed of the integration notes) | at most 3% | VDD 1.26% (8.8 mV, at `u_dec4`), VSS 0.98% (6.8 mV) | VDD 1.17% (8.2 mV), VSS 0.88% (6.2 mV) | 1.17%, 0.86% |
-| DRC, LVS, router markers | none | 0 | 0 | 0 |
-| SLVT cells | at most 28% of the cells | 26.9% (30,210 of 112,241, router's count) | the same layout | 23.1% |
+| Static IR drop per rail (bump feed of the integration notes) | at most 3% | VDD 1.26% (8.8 mV, at `u_dec4`), VSS 1.03% (7.2 mV) | VDD 1.18% (8.2 mV), VSS 0.93% (6.5 mV) | 1.26%, 0.98% |
+| DRC, LVS, router markers | none | 0 | the same layout | 0 |
+| SLVT cells | at most 28% of the cells | 20.5% (23,835 of 116,531, the layout check's count) | the same layout | 26.9% |
 | Sustained rate | at least 0.99 cells per lane per cycle | 1.00 in every run that measures it | 1.00 | 1.00 |
 | First output beat | at most 12 cycles after the first raw read | held by the RTL assertion in all runs | the same RTL | held |
-| Size | about 85,000 placed instances, `LANES` 12 to 24 | `LANES` = 12: 94,244 synthesized cells, 112,241 placed (with clock, repair, hold, port buffers and 198 spare cells and ties; without taps and fill) | the same layout | 85,091 and 100,289 |
-| Spare cells | for metal-only changes | 18 groups of 10 (gates, inverters, buffers, one scan flop) with a tie cell each, beside the lanes, the slot control, the context banks and the APB logic | the same layout | none |
-| Power, workload run at TT | no bar | 136.31 mW, of which 106.7 mW in the SRAM macros (estimate) | 127.74 mW, of which 100.3 mW in the SRAM macros (estimate) | 125.38 mW |
-| Coverage, mutants, planted faults | the specification's bars | lines 99.1%, branches 99.2%, mutants 90% (control 80%); 13 of 13 planted faults caught | the same RTL and draw: the same figures | 99.0%, 99.2%, 90% (75%) |
+| Size | about 85,000 placed instances, `LANES` 12 to 24 | `LANES` = 12: 95,541 synthesized cells, 116,531 placed (with clock, repair, hold, port buffers and 198 spare cells and ties; without taps and fill) | the same layout | 94,244 and 112,241 |
+| Spare cells | for metal-only changes | 18 groups of 10 with a tie cell each | the same layout | the same |
+| Power, workload run at TT | no bar | 136.27 mW, of which 106.7 mW in the SRAM macros (estimate) | 127.70 mW, of which 100.3 mW in the SRAM macros (estimate) | 136.31 mW |
+| Coverage, mutants, planted faults | the specification's bars | lines 99.4%, branches 99.4%, mutants 90% (control 75%); 17 of 17 planted faults caught | the same RTL and bench | 99.1%, 99.2%, 90% (80%), 13 of 13 |
 
 ## Status
 
-**Release 1.4 is signed off at both grades** (tag `v1.4`, run r20,
-figures above): one layout from the sources of release 1.3's function with
-the pipeline change of `doc/speed_grade.rst`, in release 1.3's outline and
-pins. `make signoff` from a clean checkout built it and ended `SIGNOFF PASS
-felloe_eq_1g5: 30 passed` and `SIGNOFF PASS felloe_eq: 29 passed`, with the
-own checks passing between them. The release bars then passed on the same
-build: `SIGNOFF PASS felloe_eq_1g5: 31 passed` and `SIGNOFF PASS felloe_eq:
-30 passed`, record 18 of 18 each. `signoff/pending` is empty.
-The locked testbench passes unchanged at both periods, so none of its checks
-is a listed miss.
+**Release 1.5 is signed off at both grades** (tag `v1.5`, run r21,
+`runs/r21_release_1_5.rst`, figures above). `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of `e3a9649` built the layout
+from committed files into an empty build folder (final DEF MD5
+`a819fae4...`, the same as the working build's) and ran the 1.5 GHz release
+bars on it: 30 checks passed and the record failed, on two figures that the
+recording before the run had not renewed (cell area 18,154 against 17,784
+um2, excepted ends 376 against 368). The own checks then passed. Both
+figures were recorded again with `--record` (`0c9d196`), and on the same
+build `signoff run signoff/felloe_eq.toml --release` ended `SIGNOFF PASS
+felloe_eq: 30 passed` and `signoff run signoff/felloe_eq_1g5.toml --release`
+ended `SIGNOFF PASS felloe_eq_1g5: 31 passed; not applicable: antenna, rebuilt, levels`, record 18 of 18 each. `signoff/pending` is empty.
 
-**RTL freeze** of the 1.5 GHz grade was declared at commit `7eb0d7d`:
-`LANES` = 12, every unit at full size, with the pipeline change of
-`doc/speed_grade.rst`. The outline is release 1.3's; the floorplan check's
-utilization bound follows this netlist. Releases 1.0 to 1.3 were frozen at
-`bc7cb49`.
+**RTL** of release 1.5 is `4cc6723`: release 1.4's with the repairs of
+design review rows P1 to P3 (`doc/design_review.rst`). The bench passes
+its twelve runs, which carry twenty-three tests, in Verilator and in the
+four-state simulator at both clock periods, and a probe bound into it
+checks the clock gates and the lanes' control from inside (`make probe`).
+Each of the seventeen planted faults fails at least one run
+(`tests/faults/README.rst`).
 
-The bench passes all twelve runs in Verilator and in the four-state
-simulator at both clock periods; its runs carry the seventeen tests of
-release 1.3, five of them for `FREEZE`. Each of the thirteen planted faults
-(eight of the design review, five of `FREEZE`) fails at least one run
-(`tests/faults/README.rst`). A probe bound into the bench checks the clock
-gates and the lanes' control from inside (`make probe`).
+Open, and said so in the run record: the CI run with its three lanes was
+not timed on an idle machine in this release (release 1.4's two lanes took
+about 32 minutes, over the 30-minute target); the SRAM macros have
+typical-only timing and no layout, so figures that involve them (paths
+through them, power, IR drop) are estimates; the rtl check compares 335 of
+69,759 points by 20,000 random cycles rather than by proof; the DRC deck ran
+on 114 of the die's 570 windows, which the command draws; eight mutants
+survive the sign-off bench, six of which the lane probe catches
+(`tb/README.rst`); no run shows a first beat winning a slot that a claim in
+its window wants, because the wait guard always leaves it a second slot;
+the assertion that the first output beat leaves within 12 cycles of the
+first raw read fired in a scratch bench with `dec_ready` high 97% of the
+cycles, because its antecedent does not require `dec_ready` in the cycle of
+the read (no run of the bench reaches that case); no test shows the core
+copy of `FREEZE` losing its reset.
 
-Open, and said so in the run record: CI takes about 32 minutes at this
-size, over its 30-minute target (`runs/r20_release_1_4.rst`, CI); the SRAM macros have typical-only
-timing and no layout, so figures that involve them (paths through them,
-power, IR drop) are estimates; the rtl check compares 356 of 69,609 points
-by 20,000 random cycles rather than by proof; the DRC deck ran on 114 of the
-die's 570 windows, which the command draws; seven mutants survive the
-sign-off bench, six of which the lane probe catches (`tb/README.rst`); no test shows the core copy of
-`FREEZE` losing its reset, because `CTRL` is always resent before the core
-accepts traffic.
-
-Releases 1.3, 1.2 and 1.1 were signed off and stay buildable from their
-tags (`doc/release.rst`). Release 1.0 (tag `v1.0`, layout r11) was not signed
-off: its whole run stopped four checks on a time-out.
+Releases 1.4, 1.3, 1.2 and 1.1 were signed off and stay buildable from their
+tags (`doc/release.rst`). Release 1.0 (tag `v1.0`, layout r11) was not
+signed off: its whole run stopped four checks on a time-out.
 
 ## Building and testing
 
@@ -102,16 +106,17 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs two lanes side by side. One runs the model's spot checks, the
+It runs three lanes side by side. One runs the model's spot checks, the
 vector and feed point generators against their committed output, the
 constraints of the two grades against each other (`make grades`), the
 stage hashes at the top level and in a sub-make (`make stage-hashes`), the
 bench, coverage and mutants through `signoff run --only`, the bench with the
 probe, the bench in the four-state simulator (`make bench-4state`) and the
-four-state reset check. The other runs the flow at full size from synthesis through detailed
-routing, the floorplan and routing checks, `signoff run --early` on the
-placed design, the equivalence checks of the synthesized and routed
-netlists, and the negative tests of the project's own checks. It prints each step's time
+four-state reset check. The second runs the flow at full size from synthesis through detailed
+routing, the floorplan and routing checks and the equivalence checks of the
+synthesized and routed netlists. The third waits until the second has placed
+the design, then runs `signoff run --early` on it and the negative tests of
+the project's own checks. It prints each step's time
 and ends with a line `N passed, N failed`. A step that fails while `signoff/pending`
 names it (a key without a colon) is printed as a listed miss and does not
 fail the run.
@@ -143,7 +148,7 @@ checks of a sample of ends apart (`HOLD_REPORT_DB` = `route`, `eco` or
 | `flow/` | floorplan, macro, pin, grid, scan, placement, clock tree, routing and view scripts |
 | `tools/` | the tool layer: synthesis script, make include, runners, versions |
 | `scripts/` | own checks and the CI step runner |
-| `eco/` | the logic difference of a routed netlist and a resynthesized one, for functional ECOs |
+| `eco/` | the logic difference of a routed netlist and a resynthesized one, for functional ECOs; not part of the build or CI (it ran in release 1.3's ECO, whose stages and patch run at tag `v1.3`, commit `ae96766`) |
 | `signoff/` | sign-off configuration of each grade, locked limits, release 1.3's start layout for the drop-in check, open items in `signoff/pending` |
 | `runs/` | the run table and records of the runs that decided something |
 | `doc/` | the documents |
