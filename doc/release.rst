@@ -1,7 +1,7 @@
 Releases
 ========
 
-Release 1.5 of ``felloe_eq`` repairs three faults that release 1.4 shows
+Release 1.5 of ``felloe_eq`` (tag ``v1.5``) repairs three faults that release 1.4 shows
 at its ports, in one RTL change and one new layout in the same slot.
 Release 1.4 (tag ``v1.4``) is a 1.5 GHz speed grade that
 drops into the slot of the 1.35 GHz macro, built from sources that carry
