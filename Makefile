@@ -156,10 +156,11 @@ hold-report:
 		flow/hold_report.tcl > /dev/null || { tail -20 $(BUILD)/logs/hold_report.log; exit 1; }
 	cat $(HOLD_REPORT_DIR)/hold_report.txt
 
-# Gate on the routed design's reports
-route-check: $(BUILD)/route.odb
-	python3 flow/check_route.py --reports $(BUILD)/reports --log $(BUILD)/logs/route.log \
-		--pending signoff/pending --design $(DESIGN)
+# Gate on the routed design as delivered: the reports of the ECO stage, which repairs the last violations
+# of the routed database and is the database that the final stage writes out
+route-check: $(BUILD)/eco.odb
+	python3 flow/check_route.py --reports $(BUILD)/reports --log $(BUILD)/logs/eco.log \
+		--pending signoff/pending --design $(DESIGN) --stage eco
 
 # Repair of the last violations on the routed database, on extracted wires
 eco: $(BUILD)/eco.odb

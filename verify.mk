@@ -74,14 +74,17 @@ stage-hashes:
 
 # The own checks, each fed a broken input
 selftest: $(BUILD)/place.odb
-	bash scripts/selftest.sh
+	PNR_RUN="$(PNR_RUN)" bash scripts/selftest.sh
 
-# The same two on the placed design as it stands, for the CI lane that runs beside the flow
+# The same two on the design as it stands, for the CI lane that runs beside the flow: the early check on the
+# placed DEF, the self-test once the ECO stage's reports and database are there (it needs the placed DEF, a
+# database with a clock tree and the reports of the route check)
 early-placed:
 	test -f $(BUILD)/place.def
 	signoff run signoff/$(GRADE).toml --early $(BUILD)/place.def
 selftest-placed:
-	bash scripts/selftest.sh
+	test -f $(BUILD)/place.def -a -f $(BUILD)/eco.odb
+	PNR_RUN="$(PNR_RUN)" bash scripts/selftest.sh
 
 # Steps that CI runs before and after the flow's own
 CI_PRE := "model-test=$(MAKE) model-test" "vectors-check=$(MAKE) vectors-check" \
@@ -90,8 +93,9 @@ CI_PRE := "model-test=$(MAKE) model-test" "vectors-check=$(MAKE) vectors-check" 
 CI_POST := "equiv=$(MAKE) equiv" "pin-order=$(MAKE) pin-order" "layout-check=$(MAKE) layout-check" "scan-shift=$(MAKE) scan-shift"
 
 # Checks of the placed design beside the rest of the flow. They call no stage target, so that two makes never
-# rebuild a stage at once.
-CI_PLACED := "placed=@after place" "early=$(MAKE) early-placed" "selftest=$(MAKE) selftest-placed"
+# rebuild a stage at once; the self-test waits for the route check, which has built the ECO stage.
+CI_PLACED := "placed=@after place" "early=$(MAKE) early-placed" "routed=@after route-check" \
+	"selftest=$(MAKE) selftest-placed"
 
 # The project's own checks beside the sign-off run
 own-checks: xcheck probe pin-order layout-check scan-shift

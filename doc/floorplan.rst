@@ -556,8 +556,9 @@ supply layers, the 16 scan chains (traced net by net from ``scan_in`` to
 ``scan_en`` buffer tree and the number of spare cells (``spare_count``) all
 hold.
 
-``make route-check`` reads the route stage's reports with
-``flow/check_route.py``. It fails on an unconstrained endpoint or unclocked
+``make route-check`` reads the reports of the ECO stage, which repairs the
+last violations of the routed database and gives the database that the final
+stage writes out, with ``flow/check_route.py``. It fails on an unconstrained endpoint or unclocked
 register, a constraint that matches nothing in the stage's log, a macro that is
 unplaced, off the grid, outside the core or overlapping another, a supply pin
 off its net or a supply net in pieces, a net without wire or with a wiring

@@ -144,6 +144,21 @@ tree_def=${CLOCK_TREE_DEF:-}
 for candidate in build/felloe_eq/final.def build/felloe_eq/cts.def; do
     [ -z "$tree_def" ] && [ -f "$candidate" ] && tree_def=$candidate
 done
+# Before the final stage has run, the DEF is written from the database of the latest stage with a clock tree,
+# by the layout tool that wrote it (PNR_RUN, which the makefile passes)
+for database in build/felloe_eq/eco.odb build/felloe_eq/route.odb build/felloe_eq/cts.odb; do
+    if [ -z "$tree_def" ] && [ -f "$database" ]; then
+        echo "=== writing the DEF of $database"
+        if [ -z "${PNR_RUN:-}" ]; then
+            echo "no layout tool to read it (set PNR_RUN)"
+        elif DEF_DB=$database DEF_FILE=$work/tree.def $PNR_RUN scripts/write_def.tcl \
+                > "$work/write_def.log" 2>&1 && [ -s "$work/tree.def" ]; then
+            tree_def=$work/tree.def
+        else
+            tail -5 "$work/write_def.log"
+        fi
+    fi
+done
 if [ -n "$tree_def" ] && python3 - "$tree_def" "$work/skewed.def" <<'EOF'
 import re, sys
 text = open(sys.argv[1]).read()
@@ -160,7 +175,7 @@ then
     expect layout_skew fail "pt_out_valid +u_passthru.east_valid.* ps \\(-[0-9]{3}" \
         python3 scripts/check_layout.py --def "$work/skewed.def" --work "$work/layout_skew"
 else
-    broken layout_skew "no DEF with a clock tree (set CLOCK_TREE_DEF)"
+    broken layout_skew "no DEF or database with a clock tree (set CLOCK_TREE_DEF)"
 fi
 
 # Scan: one chain cut in the netlist
@@ -297,16 +312,18 @@ else
     broken floorplan_spare "no spare cell in $placed_def or no spare_count in flow/settings.tcl"
 fi
 
-# Route check: a negative setup slack that the pending list does not name
+# Route check: a negative setup slack that the pending list does not name, in the reports of the ECO stage
+# that make route-check reads
 reports=build/felloe_eq/reports
-if [ -f "$reports/route_summary.txt" ] && [ -f build/felloe_eq/logs/route.log ]; then
+if [ -f "$reports/eco_summary.txt" ] && [ -f "$reports/eco_checks.txt" ] && [ -f build/felloe_eq/logs/eco.log ]; then
     mkdir -p "$work/bad_reports"
-    cp "$reports"/* "$work/bad_reports/"
-    sed -i -E '0,/^setup slow: worst [-0-9.]+ ps/s//setup slow: worst -25.00 ps/' "$work/bad_reports/route_summary.txt"
-    expect route_slack fail "failed" python3 flow/check_route.py --reports "$work/bad_reports" \
-        --log build/felloe_eq/logs/route.log --pending signoff/pending --design felloe_eq
+    cp "$reports"/eco_* "$work/bad_reports/"
+    sed -i -E '0,/^setup slow: worst [-0-9.]+ ps/s//setup slow: worst -25.00 ps/' "$work/bad_reports/eco_summary.txt"
+    expect route_slack fail "FAIL setup slow: worst -25.00 ps" python3 flow/check_route.py \
+        --reports "$work/bad_reports" --log build/felloe_eq/logs/eco.log --pending signoff/pending \
+        --design felloe_eq --stage eco
 else
-    broken route_slack "no routed reports in $reports"
+    broken route_slack "no reports of the ECO stage in $reports"
 fi
 
 # Stage hashes: a copy of the Makefile that sets SHIFT_SDC only after the stage hashes are defined, so that

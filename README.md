@@ -113,10 +113,12 @@ stage hashes at the top level and in a sub-make (`make stage-hashes`), the
 bench, coverage and mutants through `signoff run --only`, the bench with the
 probe, the bench in the four-state simulator (`make bench-4state`) and the
 four-state reset check. The second runs the flow at full size from synthesis through detailed
-routing, the floorplan and routing checks and the equivalence checks of the
-synthesized and routed netlists. The third waits until the second has placed
-the design, then runs `signoff run --early` on it and the negative tests of
-the project's own checks. It prints each step's time
+routing and the ECO stage that repairs its last violations, the floorplan
+check, the routing check on the ECO stage's reports and the equivalence
+checks of the synthesized and routed netlists. The third waits until the
+second has placed the design and runs `signoff run --early` on it, then
+waits for the routing check and runs the negative tests of the project's
+own checks. It prints each step's time
 and ends with a line `N passed, N failed`. A step that fails while `signoff/pending`
 names it (a key without a colon) is printed as a listed miss and does not
 fail the run.
