@@ -129,8 +129,11 @@ which the recording before the run had left at release 1.4's values; both
 were recorded again and the release bars of both grades then passed on the
 same build.
 
-Open: CI with its three lanes was not timed on an idle machine. As in
-release 1.4: the SRAM macros have typical-only views and no layout, so
+CI passed on a clean clone of ``0f98e68`` in 834 s on an idle machine,
+once the route check read the ECO stage's reports and the self-test waited
+for it (``d4e0695``); CI had failed on ``4ff357f``, before that change.
+
+Open, as in release 1.4: the SRAM macros have typical-only views and no layout, so
 timing through them, power and IR drop are estimates; the rtl check rests
 335 of 69,759 points on random cycles rather than on proof; the DRC deck
 ran on 114 of the die's 570 windows; eight mutants survive the sign-off

@@ -300,14 +300,90 @@ The pass-through stages sit 12.4 to 20.8 um from the west edge and 14.6 to
 22.1 um from the east edge. On the views, the input segment at 1.5 GHz has
 +4.7 ps of setup at SS and +10.0 ps of hold at FF.
 
+Hold buffers
+------------
+
+``make hold-report HOLD_REPORT_DB=final`` on run r21's build (hold terms at
+FF), against r20 as its record gives it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - r20
+     - r21
+   * - Cells without taps and fill
+     - 112,257
+     - 116,547 (116,531 logic cells and the 16 macros)
+   * - Scan flops in chains
+     - 22,363
+     - 22,413
+   * - Clock gates
+     - 93
+     - 93
+   * - Clock tree buffers
+     - 1,685
+     - 1,733
+   * - Hold buffers
+     - 3,007 in 1,929 chains
+     - 3,033 in 1,819 chains
+   * - Spare cells and their ties
+     - 180 and 18
+     - 180 and 18
+
+The hold buffers serve flop ``D`` pins (1,853), the context macros' inputs
+(847), other inputs (253), scan inputs (75) and output ports (7); a chain
+that reaches two kinds counts under each. Of the 22,397 scan links from a
+flop, 21,066 share a leaf net and 1,053 part one level up; 43 of the 278
+that part higher took 52 hold buffers. The worst sampled hold check at FF
+is +10.4 ps at a lane's scan input (``s5_thr[36]`` of lane 11) before the
+repair margin is taken off.
+
+CI
+--
+
+The submission of the release 1.5 records (``4ff357f``) failed CI, in two
+steps. The route check read the route stage's reports, where the routed
+layout ends at -5.30 ps of setup at SS on 5 ends before the ECO stage
+repairs them (+5.23 ps after it), so it failed a layout that is met. And the
+self-test, which the third lane ran once the design was placed, found no
+DEF with a clock tree for its skew test, since the clock tree and routing
+stages keep only databases and the final stage had not run yet. In
+``d4e0695`` the route check reads the ECO stage's reports, and the third
+lane runs the self-test after the route check, writing the DEF for the skew
+test from the ECO stage's database.
+
+``.ci/run`` then ran in a clean clone of ``0f98e68`` with an empty ``HOME``
+on an otherwise idle machine: 25 passed, 0 failed, wall time 834 s. Its
+final DEF has MD5 ``a819fae48b4d7494701d8bd7eb0f67e9``, the layout of r21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Lane
+     - Steps and times (s)
+   * - Sources
+     - model-test 1, vectors-check 12, feed-check 1, grades 0, docs 1,
+       stage-hashes 0, bench 29, mutants 738, probe 43, bench-4state 9,
+       xcheck 0 (834 s)
+   * - Flow
+     - place 83, check 4, cts 109, route 220, route-check 54 (the ECO
+       stage), equiv-final 61 (the final stage and the routed netlist's
+       equivalence), equiv 32, pin-order 2, layout-check 98, scan-shift 41
+       (704 s)
+   * - Placed
+     - placed 85 (waiting), early 246, routed 140 (waiting), selftest 209
+       (680 s)
+
 What failed or went unchecked
 -----------------------------
 
 * The first 1.5 GHz release-bar run failed on the record alone, as above;
   its second run, with the renewed figures, passed.
 * The layout of g09 was dropped; its change was never committed.
-* CI with three lanes was not timed on an idle machine: the one run that
-  was started beside the sign-off run was stopped to keep its memory free.
+* CI failed on the submission of ``4ff357f``, as above; the route check and
+  the self-test's lane were mended in ``d4e0695``.
 * A scratch bench with ``dec_ready`` high 97% of the cycles fired the
   assertion that the first output beat leaves within 12 cycles of the first
   raw read, in a case where ``dec_ready`` was low in the cycle of the read
@@ -316,4 +392,3 @@ What failed or went unchecked
 * No run shows a first beat winning a slot that a claim in its window
   wants: under the wait guard a first beat that must give up a slot always
   has a second waiting slot.
-* ``make hold-report`` was not run on this layout.

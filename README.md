@@ -73,9 +73,11 @@ checks the clock gates and the lanes' control from inside (`make probe`).
 Each of the seventeen planted faults fails at least one run
 (`tests/faults/README.rst`).
 
-Open, and said so in the run record: the CI run with its three lanes was
-not timed on an idle machine in this release (release 1.4's two lanes took
-about 32 minutes, over the 30-minute target); the SRAM macros have
+CI (`make ci` through `.ci/run`, clean clone of `0f98e68`, empty `HOME`,
+idle machine) passed 25 of 25 steps in 834 s; its layout is r21's (same
+final DEF MD5). Step times are in the run record.
+
+Open, and said so in the run record: the SRAM macros have
 typical-only timing and no layout, so figures that involve them (paths
 through them, power, IR drop) are estimates; the rtl check compares 335 of
 69,759 points by 20,000 random cycles rather than by proof; the DRC deck ran
