@@ -61,7 +61,7 @@
       "+test=slow_default,slow_lossless",
       "+test=reset_core +seed=3",
       "+test=reset_apb,reset_short",
-      "+test=apb_race",
+      "+test=apb_race,latency_backlog",
       "+test=boundaries,extremes",
       "+test=tags,drop_race",
       "+test=versions,freeze_drain",

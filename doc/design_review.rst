@@ -178,8 +178,9 @@ assertion is one of the RTL assertions in ``eq_slot_ctrl``.
      - **ctrl_reset**
 
 Three assertions in ``eq_slot_ctrl`` run in every testbench run: the first
-output beat leaves within 12 cycles of the first raw read, each macro sees at
-most one access per cycle, and a claimed slot is never given up.
+output beat leaves within 12 cycles of the first raw read unless the port
+holds a beat back from the read on, each macro sees at most one access per
+cycle, and a claimed slot is never given up.
 
 Release 1.3: CTRL.FREEZE
 ------------------------

@@ -1562,6 +1562,67 @@ def run_backpressure_updates(sc, kind='every3'):
     sc.watchdog = 40000
 
 
+# Backlog at a section boundary in latency_backlog. A stall of FILL_CYCLES cycles after beat FILL_BEAT of
+# each output fills the egress FIFO, so the reader then runs 16 beats ahead of the port with dec_ready high.
+# Each episode offers the next section the given number of cycles after the first beat of the output before
+# it. From 16 on, the reader waits for that section: at 17 its first raw read comes two cycles after the last
+# read of the output before it, with 12 beats ahead of its first beat if dec_ready stays high, and at 18
+# three cycles after, with 11 ahead. The second item, if not None, holds dec_ready low for a number of cycles
+# once the output before has sent that many beats: at 17, beat 243 waits in the cycle before the first read
+# (13 beats then lie ahead of the first beat), beat 244 in the cycle of the read and beat 245 in the cycle
+# after it; at 18, beat 244 waits in the cycle before the read and in the cycle of the read. The first beat
+# of each such section leaves more than 12 cycles after its first raw read, and none may be reported.
+FILL_BEAT = 64
+FILL_CYCLES = 40
+EPISODES = ((12, None), (12, None), (16, None), (17, None), (17, (243, 1)), (17, (244, 1)), (17, (245, 1)),
+            (18, None), (18, (244, 2)), (17, (243, 1)), (22, None))
+
+
+def run_latency_backlog(sc):
+    """Sections behind a full egress FIFO, the reader waiting for each, dec_ready low for a cycle near the end"""
+    rng = sc.rng
+    blocks = blocks_for(rng, 2)
+    channels = {b: make_channel(rng) for b in blocks}
+    contexts = {b: channel_context(rng, channels[b]) for b in blocks}
+    ready = sc.setup(contexts)
+    count = len(EPISODES) + 1
+
+    def block(i):
+        return blocks[i % 2]
+
+    s = [sc.section(block(0), Section(rng, channels[block(0)]), [gate('APB', ready)])]
+    cds = []
+
+    def answer(i):
+        gates = [gate('DECL', s[i], rng.randint(1, 24))]
+        later = [k for k in s if k > i and sc.bp[k]['block'] == block(i)]
+        if later:
+            gates.append(gate('BPF', later[0], 0))
+        cds.append(sc.corrected(s[i], gates=gates))
+        sc.cd_first(cds[-1])
+        sc.cd_last(cds[-1])
+
+    for i in range(count):
+        if i + 1 < count:
+            # offered while section i is output; the slot of section i - 3 and its update landed long before
+            gates = [gate('DECF', s[i], EPISODES[i][0])]
+            if i >= 3:
+                gates.append(gate('CDL', cds[i - 3], WRITE_BACK_MARGIN))
+            s.append(sc.section(block(i + 1), Section(rng, channels[block(i + 1)]), gates))
+        sc.equalized(s[i])
+        sc.window(gate('DECN', s[i], FILL_BEAT), gate('LEN', 0, FILL_CYCLES))
+        if i < len(EPISODES) and EPISODES[i][1] is not None:
+            beat, cycles = EPISODES[i][1]
+            sc.window(gate('DECN', s[i], beat), gate('LEN', 0, cycles))
+        if i >= 1:
+            answer(i - 1)
+    answer(count - 1)
+    sc.read_counters([gate('CDL', cds[-1], WRITE_BACK_MARGIN)])
+    for b in blocks:
+        sc.read_context(b)
+    sc.watchdog = 40000
+
+
 def drop_episode(sc, blocks, channels, gates, offset, younger):
     """A cd_drop for one of two waiting sections of a block races a first beat that must give up a slot"""
     rng = sc.rng
@@ -1705,6 +1766,7 @@ RUNS = {
     'drop_race': run_drop_race,
     'backpressure_guard': lambda sc: run_backpressure_updates(sc, 'guard'),
     'backpressure_slow': lambda sc: run_backpressure_updates(sc, 'slow'),
+    'latency_backlog': run_latency_backlog,
 }
 
 

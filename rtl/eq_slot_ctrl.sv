@@ -82,6 +82,7 @@ module eq_slot_ctrl #(
   input  logic                 beat_sent,
   input  logic                 last_sent,
   input  logic                 first_beat_sent,
+  input  logic                 dec_valid,
   input  logic                 dec_ready,
 
   // raw code macros
@@ -704,13 +705,21 @@ module eq_slot_ctrl #(
   a_given_up_after_guard: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     giveup |-> (aged_mask[alloc_slot] || drop_match[alloc_slot]));
 
-  // Count only cycles in which the port could have taken the first beat, and
-  // only sections read with no backlog ahead (13 beats in flight at most).
-  logic output_waiting;
-  logic clear_read;
+  // The first beat of a section read with at most 12 beats ahead of it leaves
+  // within 12 cycles of its first raw read, unless the port holds a beat back
+  // (dec_valid high, dec_ready low) in a cycle from the read until it leaves.
+  // The beats ahead are those read before the first read that have not left
+  // the port; beat_sent returns a beat's credit one cycle after it leaves, so
+  // the beat that left in the cycle before the read is taken off here.
+  logic       beat_held;
+  logic [4:0] beats_ahead;
+  logic       output_waiting;
+  logic       clear_read;
 
-  assign output_waiting = dec_ready && !first_beat_sent;
-  assign clear_read = first_read && credits >= 5'd3;
+  assign beat_held = dec_valid && !dec_ready;
+  assign beats_ahead = 5'(CREDITS) - credits - 5'(beat_sent);
+  assign output_waiting = !beat_held && !first_beat_sent;
+  assign clear_read = first_read && beats_ahead <= 5'd12 && !beat_held;
 
   a_first_beat_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !($past(clear_read, 12) === 1'b1 &&

@@ -354,6 +354,7 @@ module felloe_eq #(
     .beat_sent       (beat_sent),
     .last_sent       (last_sent),
     .first_beat_sent (dec_valid && dec_ready && dec_first),
+    .dec_valid       (dec_valid),
     .dec_ready       (dec_ready),
     .raw_ce          (raw_ce),
     .raw_we          (raw_we),

@@ -13,7 +13,7 @@ module felloe_eq_tb;
   localparam int MAX_OUT = 32;
   localparam int MAX_APB = 320;
   localparam int MAX_RST = 8;
-  localparam int MAX_WIN = 8;
+  localparam int MAX_WIN = 32;
   localparam int MAX_ORD = 256;
   localparam int ITEM_BP = 8;
   localparam int ITEM_CD = 11;
