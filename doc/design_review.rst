@@ -154,9 +154,8 @@ assertion is one of the RTL assertions in ``eq_slot_ctrl``.
        never given up. If the slot was given up first, the corrected section
        is discarded as stale.
      - **drop_race** (its counters; the assertion that a claimed slot is
-       never given up does not fire on this fault). No run shows the
-       allocation winning a slot that a claim in its window wants, since
-       the wait guard of P2 always leaves the first beat a second slot
+       never given up does not fire on this fault). The testbench has no run
+       of the allocation winning a slot that a claim in its window wants
    * - C3
      - In the lossless mode a first beat is accepted with no slot, so its
        context is read only after a later update, which breaks the version
@@ -380,8 +379,9 @@ takes the repair back out, with which the run in bold fails.
        state while its last beats were still in the egress FIFO.
      - serious
      - A slot enters the wait state once its section's last beat has left
-       the port, and can be given up only once it has waited 216 cycles, so a
-       decoder within the turnaround bound never loses an update. A waiting
+       the port, and can be given up only past the wait guard
+       (:doc:`specification`, Slots), so a decoder within the turnaround
+       bound never loses an update. A waiting
        slot also counts for ``bp_ready`` only while no slot holds a filled
        section that the equalizer has not started, so that a slower
        decoder's update is not given up for a section that could not start

@@ -400,8 +400,8 @@ bit-plane beat is accepted (25 at L = 24).
 ``cd_ready`` follows the update pass, so it can stay low for long periods.
 Only one update pass runs at a time, and the next ``cd_first`` beat is
 accepted once the previous pass has consumed its last beat. If it is offered
-by then, it is accepted at most 23 cycles after the previous section's last
-corrected beat (12 at L = 24).
+22 cycles after the previous section's last corrected beat or earlier (11 at
+L = 24), it is accepted at most 23 cycles after that beat (12 at L = 24).
 
 ``bp_ready`` is low after the last beat of a section until the block can
 guarantee a slot for the next section's first beat. In the default mode that
@@ -622,13 +622,13 @@ Slots and corrected data
 A slot waits for its corrected data from the cycle after its section's last
 output beat is accepted (``dec_valid``, ``dec_ready`` and ``dec_last`` high).
 A section takes a slot when its first bit-plane beat is accepted. A free slot
-is taken if there is one. In the default mode, when no slot is free, a slot
-that has waited 216 cycles or more, counted from its first cycle in the wait
-state, gives up its update and is reallocated, and ``DROPPED`` increments.
-It is the oldest such slot unless the table below says otherwise, and
-``bp_ready`` admits the first beat only as `Streaming interfaces`_ describes.
-A slot that has waited less, or has been claimed by its corrected data, is
-never given up. In the lossless mode no slot is given up and ``bp_ready``
+is taken if there is one. In the default mode, when no slot is free, a first
+beat accepted 218 or more cycles after a slot's last output beat may give up
+that slot: the slot gives up its update and is reallocated, and ``DROPPED``
+increments. It is the oldest such slot unless the table below says
+otherwise, and ``bp_ready`` admits the first beat only as `Streaming
+interfaces`_ describes. Any other waiting slot, and a slot that has been
+claimed by its corrected data, is never given up. In the lossless mode no slot is given up and ``bp_ready``
 stays low until a slot is free.
 
 A decoder that keeps within the turnaround bound of the specification

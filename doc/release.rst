@@ -106,9 +106,10 @@ What changed from release 1.4
   meets with ``apb_slverr``, except in the last four ``pclk`` cycles of the
   access, and ``CTRL`` is sent again after it (:doc:`interface`, Side
   effects).
-* The default mode gives up a waiting slot only once it has waited 216
-  cycles and while no filled section waits for the equalizer, and a slot
-  waits from the cycle after its section's last output beat. A decoder
+* The default mode gives up a waiting slot only past the wait guard
+  (:doc:`specification`, Slots) and while no filled section waits for the
+  equalizer, and a slot waits from the cycle after its section's last output
+  beat. A decoder
   within the turnaround bound of 217 cycles loses no update, whatever
   ``dec_ready`` does (:doc:`specification`, Decoder turnaround bound).
 * A first beat in the window of a ``cd_drop`` beat takes the dropped slot,
@@ -139,10 +140,9 @@ timing through them, power and IR drop are estimates; the rtl check rests
 ran on 114 of the die's 570 windows; eight mutants survive the sign-off
 bench, six of which the lane probe catches (``tb/README.rst``); no test
 shows the core copy of ``FREEZE`` losing its reset. New with this release:
-no run shows a first beat winning a slot that a claim in its window wants,
-since the wait guard always leaves it a second slot; the first-beat latency
-assertion can fire when ``dec_ready`` is low in the cycle of the raw read,
-which no run of the bench reaches.
+the testbench has no run of a first beat winning a slot that a claim in its
+window wants; the first-beat latency assertion can fail on legal input
+(mended in release 1.6).
 
 Release 1.4
 -----------

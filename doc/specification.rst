@@ -338,10 +338,11 @@ moves through these states:
        beat is accepted (38 at L = 24)
 
 Allocation takes a free slot if there is one. In the default mode, when no
-slot is free, the oldest slot that has been in the wait state for at least
-216 cycles, counted from its first cycle in that state, gives up its update:
-it is reallocated, and the ``DROPPED`` counter increments. A slot that has
-waited less, or is in the update state, is never given up. Setting
+slot is free, a first beat accepted 218 or more cycles after a slot's last
+output beat may give up that slot (the wait guard). The oldest such slot
+gives up its update: it is reallocated, and the ``DROPPED`` counter
+increments. Any other slot in the wait state, and a slot in the update
+state, is never given up. Setting
 ``CTRL.LOSSLESS`` selects the lossless mode, in which no slot is given up and
 the input waits for a free slot instead.
 
@@ -385,11 +386,10 @@ Decoder turnaround bound
 D is the decoder's turnaround, from a section's last output beat to its
 first corrected beat, both as accepted at the ports. The turnaround bound is
 D = 217 cycles. A decoder within it never has an update given up, whatever
-the pattern of ``dec_ready``. The bound follows from the allocation rule. A
-slot enters the wait state one cycle after its last output beat, and
-``bp_ready`` rises in the cycle after the slot may be given up, so the first
-beat that takes the slot is accepted 219 cycles after the last output beat
-at the earliest. A ``cd_first`` beat accepted two cycles before that first
+the pattern of ``dec_ready``. The bound follows from the wait guard of the
+allocation rule, and ``bp_ready`` rises in the cycle after the slot may be
+given up, so the first beat that takes the slot is accepted 219 cycles after
+the last output beat at the earliest. A ``cd_first`` beat accepted two cycles before that first
 beat still claims the slot.
 
 Whether the input also keeps its full rate depends on how long a slot is
@@ -402,8 +402,8 @@ taken by the next first beat two cycles later at the earliest, and a new
 section needs a slot every 256 cycles. Four slots therefore keep every update
 at the full rate while D is 206 cycles or less, with ``dec_ready`` held high.
 For a longer D the lossless mode keeps every update and lowers the input to
-1024 / (818 + D) sections per 256 cycles, and the default mode does the same
-within the bound.
+no less than 1024 / (818 + D) sections per 256 cycles, and the default mode
+does the same within the bound.
 
 Beyond the bound the default mode may give up updates. It gives up a slot
 only when a first beat would otherwise wait for it, so with a slow decoder

@@ -83,9 +83,8 @@ through them, power, IR drop) are estimates; the rtl check compares 335 of
 69,759 points by 20,000 random cycles rather than by proof; the DRC deck ran
 on 114 of the die's 570 windows, which the command draws; eight mutants
 survive the sign-off bench, six of which the lane probe catches
-(`tb/README.rst`); no run shows a first beat winning a slot that a claim in
-its window wants, because the wait guard always leaves it a second slot;
-the assertion that the first output beat leaves within 12 cycles of the
+(`tb/README.rst`); the testbench has no run of a first beat winning a slot
+that a claim in its window wants; the assertion that the first output beat leaves within 12 cycles of the
 first raw read fired in a scratch bench with `dec_ready` high 97% of the
 cycles, because its antecedent does not require `dec_ready` in the cycle of
 the read (no run of the bench reaches that case); no test shows the core
