@@ -1,9 +1,12 @@
 Releases
 ========
 
-Release 1.5 of ``felloe_eq`` (tag ``v1.5``) repairs three faults that release 1.4 shows
-at its ports, in one RTL change and one new layout in the same slot.
-Release 1.4 (tag ``v1.4``) is a 1.5 GHz speed grade that
+Release 1.6 of ``felloe_eq`` (tag ``v1.6``) mends the RTL assertion on the
+first output beat's latency, which failed on legal input in release 1.5. The
+assertion is not synthesized, so release 1.6 keeps release 1.5's netlist and
+layout, signed off again. Release 1.5 (tag ``v1.5``) repairs three faults
+that release 1.4 shows at its ports, in one RTL change and one new layout in
+the same slot. Release 1.4 (tag ``v1.4``) is a 1.5 GHz speed grade that
 drops into the slot of the 1.35 GHz macro, built from sources that carry
 release 1.3's function (:doc:`speed_grade`). One layout serves both grades:
 it is closed at 1.5 GHz, and the 1.35 GHz limits sign off the same layout.
@@ -57,6 +60,69 @@ ones byte for byte:
 Sign-off was not run again on these builds. The start layout of the
 1.5 GHz grade's frozen check (``signoff/release_1_3_start.def``) was written
 from the ``v1.3`` build's ECO DEF with ``scripts/start_def.py``.
+
+Release 1.6
+-----------
+
+What the release rests on
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - RTL
+     - ``cb22e26``: release 1.5's RTL with the first-beat latency assertion
+       mended; the synthesized netlist is release 1.5's byte for byte
+   * - Run commit
+     - ``fbba602``: the RTL, the new test ``latency_backlog`` and its
+       vectors, and the documents
+   * - Run
+     - r22 (``runs/r22_release_1_6.rst``)
+   * - Layout
+     - release 1.5's, rebuilt from the clean checkout: final DEF MD5
+       ``a819fae48b4d7494701d8bd7eb0f67e9``
+   * - Verdicts
+     - ``make final`` and ``make signoff SIGNOFF_ARGS=--release`` from a
+       clean checkout of ``fbba602``: ``SIGNOFF PASS felloe_eq_1g5: 31
+       passed; not applicable: antenna, rebuilt, levels`` and ``SIGNOFF PASS
+       felloe_eq: 30 passed; not applicable: frozen, antenna, rebuilt,
+       levels``, record 18 of 18 each; the own checks passed
+   * - Testbench
+     - twelve runs carrying twenty-four tests, at 666.6 ps and 740.7 ps;
+       seventeen planted faults, each caught
+
+What changed from release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The assertion that the first output beat leaves at most 12 cycles after
+  the section's first raw read counts the beats ahead of that beat exactly
+  and applies only where no beat is held back at the port from the read
+  until the first beat leaves. Release 1.5's form failed on legal input
+  when ``dec_ready`` was low in the cycle before the read or in the cycle
+  of the read.
+* The testbench has a new test, ``latency_backlog``, that fails on release
+  1.5 and passes now.
+* The documents state the lossless input rate as a lower bound, when the
+  next corrected section is accepted, and the wait guard at the ports.
+
+What is signed off and what is open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both configurations passed their release bars on the rebuilt layout in one
+``make signoff`` run, and ``signoff/pending`` is empty. The equivalence
+checks prove layout r21's synthesized and routed netlists equal to the
+mended RTL.
+
+Open, as in release 1.5: the SRAM macros have typical-only views and no
+layout, so timing through them, power and IR drop are estimates; the rtl
+check rests 338 of 69,759 points on random cycles rather than on proof; the
+DRC deck ran on 114 of the die's 570 windows; eight mutants survive the
+sign-off bench, six of which the lane probe catches (``tb/README.rst``); no
+test shows the core copy of ``FREEZE`` losing its reset; the testbench has
+no run of a first beat winning a slot that a claim in its window wants.
 
 Release 1.5
 -----------

@@ -46,3 +46,4 @@ g08,2026-12-23,c60bcee (the three repairs at the ports),final (router; 1 end fai
 g09,2026-12-23,c60bcee + the egress's last-beat flag kept off the dec_ready path (working tree; not committed),final (router; the ECO undid its round),-29.2,-1844.6,8.6,0,0,34684
 g10,2026-12-23,4cc6723 (216-cycle wait guard),final (router; the head clock gate's enable still 6.2 ps short),-6.2,-6.8,9.9,0,0,not recorded
 r21,2026-12-23,e3a9649 (layout) and 0c9d196 (renewed record),whole sign-off by make signoff SIGNOFF_ARGS=--release from a clean checkout (1.5 GHz: record failed on two figures not yet renewed; 30 other checks passed); after the renewal felloe_eq and felloe_eq_1g5 release bars SIGNOFF PASS on the same build,6.2,0.0,9.2,0,0,35198
+r22,2026-12-24,fbba602 (RTL cb22e26: first-beat latency assertion mended; netlist and layout r21's),whole sign-off by make signoff SIGNOFF_ARGS=--release from a clean checkout (layout rebuilt: final DEF MD5 equal to r21's); felloe_eq_1g5 and felloe_eq release bars SIGNOFF PASS,6.2,0.0,9.2,0,0,35198

@@ -13,84 +13,79 @@ grades from one layout: 1.5 GHz and the requirements' 1.35 GHz.
 
 <img src="doc/images/felloe_eq_routed.png" width="420" alt="Routed felloe_eq: SRAM row along the south edge, lanes above, pass-through band at the north edge">
 
-The picture shows the routed layout of release 1.5 (run r21).
+The picture shows the routed layout of releases 1.6 and 1.5 (layout r21, rebuilt in run r22).
 
 The specification, interface, floorplan, speed grades, integration notes
 and the design review table are in [doc/](doc/index.rst).
 
 ## Targets and results
 
-Release 1.5 repairs three faults at the ports of release 1.4 (a short core
-reset during a core-register access, updates given up under output
-backpressure, and a `cd_drop` beat racing a first beat) and is laid out
-again from RTL in the same slot: the same die, pins and pass-through bit
-order. Its layout is closed at 1.5 GHz, and both grades' limits judge it.
-Figures come from run r21 (`runs/r21_release_1_5.rst`): one `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of commit `e3a9649` into an
-empty build folder, and the runs that followed it on the same layout.
-Release 1.4's figures are those of run r20. `runs/runs.csv` has every run,
-`doc/release.rst` the releases.
+Release 1.6 mends the RTL assertion on the first output beat's latency,
+which failed on legal input in release 1.5. The assertion is not
+synthesized: the netlist is release 1.5's byte for byte, both equivalence
+checks prove layout r21's netlists equal to the mended RTL, and release 1.6
+keeps release 1.5's layout in the same slot (the same die, pins and
+pass-through bit order). The layout is closed at 1.5 GHz, and both grades'
+limits judge it. Figures come from run r22 (`runs/r22_release_1_6.rst`):
+one `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit
+`fbba602` into an empty build folder, which rebuilt layout r21 (the same
+final DEF) and signed it off at both grades. Release 1.5's figures are
+those of run r21 (`runs/r21_release_1_5.rst`). `runs/runs.csv` has every
+run, `doc/release.rst` the releases.
 
-| Target | Required | 1.5 GHz (`felloe_eq_1g5`) | 1.35 GHz (`felloe_eq`) | Release 1.4 (1.5 GHz) |
+| Target | Required | 1.5 GHz (`felloe_eq_1g5`) | 1.35 GHz (`felloe_eq`) | Release 1.5 (1.5 GHz) |
 |---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV, 22 ps setup uncertainty | 666.6 ps at 1.5 GHz, 740.7 ps at 1.35 GHz | met: 45 of 45 slack items, both modes at SS, TT and FF; worst setup +6.2 ps at SS (pass-through input) | met: 45 of 45 slack items; worst setup +80.3 ps at SS | +3.0 ps |
-| Hold, 8 ps uncertainty | met at every corner | worst +9.2 ps (func and shift, FF), +27.8 ps (SS) | the same layout and tree | +7.7 ps |
+| Core clock at SS (0.63 V, 100 C), 5% OCV, 22 ps setup uncertainty | 666.6 ps at 1.5 GHz, 740.7 ps at 1.35 GHz | met: 45 of 45 slack items, both modes at SS, TT and FF; worst setup +6.2 ps at SS (pass-through input) | met: 45 of 45 slack items; worst setup +80.3 ps at SS | the same |
+| Hold, 8 ps uncertainty | met at every corner | worst +9.2 ps (func and shift, FF), +27.8 ps (SS) | the same layout and tree | the same |
 | APB clock, scan shift | 100 MHz | met | met | met |
-| Port budgets from the mean clock arrival | bp 330, cd 300, dec 300, pt 370 ps, APB 4 ns | met; port registers within 11.9 ps of the mean arrival at SS | the same tree | 11.3 ps |
-| Clock slew at registers (TT) | 60 ps | 27.3 ps | the same tree | 28.5 ps |
+| Port budgets from the mean clock arrival | bp 330, cd 300, dec 300, pt 370 ps, APB 4 ns | met; port registers within 11.9 ps of the mean arrival at SS | the same tree | the same |
+| Clock slew at registers (TT) | 60 ps | 27.3 ps | the same tree | the same |
 | Outline (die) | 1.6 : 1, at most 55,300 um2; release 1.3's | 297.216 x 185.76 um, 55,211 um2; frozen check: 0 changes to outline, ports, pins, pin order against release 1.3 | the same layout | the same |
 | Signal routing | M1 to M7, M8 and M9 power only | no signal wire above M7 | the same layout | the same |
-| Static IR drop per rail (bump feed of the integration notes) | at most 3% | VDD 1.26% (8.8 mV, at `u_dec4`), VSS 1.03% (7.2 mV) | VDD 1.18% (8.2 mV), VSS 0.93% (6.5 mV) | 1.26%, 0.98% |
-| DRC, LVS, router markers | none | 0 | the same layout | 0 |
-| SLVT cells | at most 28% of the cells | 20.5% (23,835 of 116,531, the layout check's count) | the same layout | 26.9% |
-| Sustained rate | at least 0.99 cells per lane per cycle | 1.00 in every run that measures it | 1.00 | 1.00 |
-| First output beat | at most 12 cycles after the first raw read | held by the RTL assertion in all runs | the same RTL | held |
-| Size | about 85,000 placed instances, `LANES` 12 to 24 | `LANES` = 12: 95,541 synthesized cells, 116,531 placed (with clock, repair, hold, port buffers and 198 spare cells and ties; without taps and fill) | the same layout | 94,244 and 112,241 |
+| Static IR drop per rail (bump feed of the integration notes) | at most 3% | VDD 1.26% (8.8 mV, at `u_dec4`), VSS 1.03% (7.2 mV) | VDD 1.18% (8.2 mV), VSS 0.93% (6.5 mV) | the same |
+| DRC, LVS, router markers | none | 0 | the same layout | the same |
+| SLVT cells | at most 28% of the cells | 20.5% (23,835 of 116,531, the layout check's count) | the same layout | the same |
+| Sustained rate | at least 0.99 cells per lane per cycle | 1.00 in every run that measures it | 1.00 | the same |
+| First output beat | at most 12 cycles after the first raw read | held in all runs by the RTL assertion, which applies where at most 12 beats lie ahead of the first beat and no beat is held back at the port from the read on; `latency_backlog` meets exactly 12 cycles | the same RTL | the assertion failed on legal input, which no run reached |
+| Size | about 85,000 placed instances, `LANES` 12 to 24 | `LANES` = 12: 95,541 synthesized cells, 116,531 placed (with clock, repair, hold, port buffers and 198 spare cells and ties; without taps and fill) | the same layout | the same |
 | Spare cells | for metal-only changes | 18 groups of 10 with a tie cell each | the same layout | the same |
-| Power, workload run at TT | no bar | 136.27 mW, of which 106.7 mW in the SRAM macros (estimate) | 127.70 mW, of which 100.3 mW in the SRAM macros (estimate) | 136.31 mW |
-| Coverage, mutants, planted faults | the specification's bars | lines 99.4%, branches 99.4%, mutants 90% (control 75%); 17 of 17 planted faults caught | the same RTL and bench | 99.1%, 99.2%, 90% (80%), 13 of 13 |
+| Power, workload run at TT | no bar | 136.27 mW, of which 106.7 mW in the SRAM macros (estimate) | 127.70 mW, of which 100.3 mW in the SRAM macros (estimate) | the same |
+| Coverage, mutants, planted faults | the specification's bars | lines 99.4%, branches 99.4%, mutants 90% (control 75%); 17 of 17 planted faults caught | the same RTL and bench | the same |
 
 ## Status
 
-**Release 1.5 is signed off at both grades** (tag `v1.5`, run r21,
-`runs/r21_release_1_5.rst`, figures above). `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of `e3a9649` built the layout
-from committed files into an empty build folder (final DEF MD5
-`a819fae4...`, the same as the working build's) and ran the 1.5 GHz release
-bars on it: 30 checks passed and the record failed, on two figures that the
-recording before the run had not renewed (cell area 18,154 against 17,784
-um2, excepted ends 376 against 368). The own checks then passed. Both
-figures were recorded again with `--record` (`0c9d196`), and on the same
-build `signoff run signoff/felloe_eq.toml --release` ended `SIGNOFF PASS
-felloe_eq: 30 passed` and `signoff run signoff/felloe_eq_1g5.toml --release`
-ended `SIGNOFF PASS felloe_eq_1g5: 31 passed; not applicable: antenna, rebuilt, levels`, record 18 of 18 each. `signoff/pending` is empty.
+**Release 1.6 is signed off at both grades** (tag `v1.6`, run r22,
+`runs/r22_release_1_6.rst`, figures above). `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of `fbba602` into an empty
+build folder rebuilt the layout from committed files (final DEF MD5
+`a819fae4...`, layout r21's) and ended `SIGNOFF PASS felloe_eq_1g5: 31
+passed; not applicable: antenna, rebuilt, levels` (record 18 of 18, 17 of 17
+planted faults), the own checks passed, and it ended `SIGNOFF PASS
+felloe_eq: 30 passed; not applicable: frozen, antenna, rebuilt, levels`
+(record 18 of 18, 17 of 17 planted faults).
+`signoff/pending` is empty.
 
-**RTL** of release 1.5 is `4cc6723`: release 1.4's with the repairs of
-design review rows P1 to P3 (`doc/design_review.rst`). The bench passes
-its twelve runs, which carry twenty-three tests, in Verilator and in the
-four-state simulator at both clock periods, and a probe bound into it
-checks the clock gates and the lanes' control from inside (`make probe`).
-Each of the seventeen planted faults fails at least one run
-(`tests/faults/README.rst`).
-
-CI (`make ci` through `.ci/run`, clean clone of `0f98e68`, empty `HOME`,
-idle machine) passed 25 of 25 steps in 834 s; its layout is r21's (same
-final DEF MD5). Step times are in the run record.
+**RTL** of release 1.6 is `cb22e26`: release 1.5's with the first-beat
+latency assertion mended, so that it applies only where at most 12 beats
+lie ahead of the first beat and no beat is held back at the port from the
+first raw read on. The bench passes its twelve runs, which carry
+twenty-four tests, in Verilator and in the four-state simulator at both
+clock periods; its new test `latency_backlog` fails on release 1.5's RTL
+and passes now. A probe bound into the bench checks the clock gates and the
+lanes' control from inside (`make probe`). Each of the seventeen planted
+faults fails at least one run (`tests/faults/README.rst`).
 
 Open, and said so in the run record: the SRAM macros have
 typical-only timing and no layout, so figures that involve them (paths
-through them, power, IR drop) are estimates; the rtl check compares 335 of
+through them, power, IR drop) are estimates; the rtl check compares 338 of
 69,759 points by 20,000 random cycles rather than by proof; the DRC deck ran
 on 114 of the die's 570 windows, which the command draws; eight mutants
 survive the sign-off bench, six of which the lane probe catches
 (`tb/README.rst`); the testbench has no run of a first beat winning a slot
-that a claim in its window wants; the assertion that the first output beat leaves within 12 cycles of the
-first raw read fired in a scratch bench with `dec_ready` high 97% of the
-cycles, because its antecedent does not require `dec_ready` in the cycle of
-the read (no run of the bench reaches that case); no test shows the core
-copy of `FREEZE` losing its reset.
+that a claim in its window wants; no test shows the core copy of `FREEZE`
+losing its reset.
 
-Releases 1.4, 1.3, 1.2 and 1.1 were signed off and stay buildable from their
+Releases 1.5, 1.4, 1.3, 1.2 and 1.1 were signed off and stay buildable from their
 tags (`doc/release.rst`). Release 1.0 (tag `v1.0`, layout r11) was not
 signed off: its whole run stopped four checks on a time-out.
 
