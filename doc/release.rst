@@ -114,7 +114,8 @@ What is signed off and what is open
 Both configurations passed their release bars on the rebuilt layout in one
 ``make signoff`` run, and ``signoff/pending`` is empty. The equivalence
 checks prove layout r21's synthesized and routed netlists equal to the
-mended RTL.
+mended RTL. CI passed on a clean clone of ``b13eae6`` in 798 s on an idle
+machine.
 
 Open, as in release 1.5: the SRAM macros have typical-only views and no
 layout, so timing through them, power and IR drop are estimates; the rtl

@@ -262,6 +262,14 @@ On the working tree of ``cb22e26``: ``make bench`` (lock, design, bench at
 (19, 21, 24, 90, 91, 95, 106, 112). Every planted fault still applies to the
 changed RTL.
 
+CI: ``.ci/run`` in a clean clone of ``b13eae6`` (the records of this run),
+with ``HOME`` an empty folder and nothing else running, passed 25 of 25
+steps in 798 s (the sources lane's mutants 716 s; the flow lane's place 75,
+cts 96, route 209, route-check 74, equiv-final 87 and layout-check 116 s;
+the third lane's early check 209 and self-test 308 s, 28 of 28 negative
+tests). Its final DEF has r21's MD5 ``a819fae4``. Later commits change
+records only.
+
 Open
 ----
 
@@ -270,4 +278,12 @@ so figures through them are estimates; the rtl check rests 338 of 69,759
 points on random cycles; the DRC deck ran on 114 of 570 windows; eight
 mutants survive the sign-off bench (six caught by the probe); no test shows
 the core copy of ``FREEZE`` losing its reset; the testbench has no run of a
-first beat winning a slot that a claim in its window wants.
+first beat winning a slot that a claim in its window wants. The reason that
+run r21's record gives for that gap, that the wait guard always leaves such
+a first beat a second slot, is not true of the design: with a block's
+sections 0 to 2 output, section 3 held in the output after its first beat,
+section 1's last corrected beat held back and section 2's last beat less
+than 216 cycles old, section 0's ``cd_first`` beat and the first beat of
+section 4 in one window leave only section 0's slot to give up, and the
+first beat takes it (``DROPPED`` and ``STALE`` each increment, as the
+specification's contested-slot rule says). It is reasoned here, not run.

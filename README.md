@@ -66,14 +66,17 @@ felloe_eq: 30 passed; not applicable: frozen, antenna, rebuilt, levels`
 `signoff/pending` is empty.
 
 **RTL** of release 1.6 is `cb22e26`: release 1.5's with the first-beat
-latency assertion mended, so that it applies only where at most 12 beats
-lie ahead of the first beat and no beat is held back at the port from the
-first raw read on. The bench passes its twelve runs, which carry
-twenty-four tests, in Verilator and in the four-state simulator at both
-clock periods; its new test `latency_backlog` fails on release 1.5's RTL
-and passes now. A probe bound into the bench checks the clock gates and the
-lanes' control from inside (`make probe`). Each of the seventeen planted
-faults fails at least one run (`tests/faults/README.rst`).
+latency assertion applying only where at most 12 beats lie ahead of the
+first beat and no beat is held back at the port from the first raw read on.
+The bench passes its twelve runs, which carry twenty-four tests, in
+Verilator and in the four-state simulator at both clock periods, and a
+probe bound into it checks the clock gates and the lanes' control from
+inside (`make probe`). Each of the seventeen planted faults fails at least
+one run (`tests/faults/README.rst`).
+
+CI (`make ci` through `.ci/run`, clean clone of `b13eae6`, empty `HOME`,
+idle machine) passed 25 of 25 steps in 798 s; its final DEF has layout
+r21's MD5. Step times are in the run record.
 
 Open, and said so in the run record: the SRAM macros have
 typical-only timing and no layout, so figures that involve them (paths
